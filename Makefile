@@ -2,11 +2,11 @@ CONFIG  ?= signoff/gwadar_swdp.toml
 JOBS    ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: ci check-function bench mutants coverage model model-test signoff
+.PHONY: ci check-function bench mutants coverage model model-test signoff signoff-own
 
 # FUNCTION CHECKS
 check-function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
@@ -21,6 +21,26 @@ model-test:
 model:
 	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	bash model/murphi/run_models.sh
+
+# SIGN-OFF
+# The layout is rebuilt from the sources to GDS and judged in full in both modes. The project's own
+# checks then run on the same database. Every step runs, and each prints its verdict.
+OWN_CHECKS = scan-shift scan-shift-bad reset-xsim reset-xsim-bad trunk-report trunk-report-bad \
+	cell-mix cell-mix-bad gated-share
+
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/full > build/signoff_full.log 2>&1 || status=1; \
+	tail -1 build/signoff_full.log; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	@mkdir -p build/own
+	@status=0; for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check GATED_STAGE=6_final > build/own/$$check.log 2>&1; \
+		then echo "PASS $$check"; else echo "FAIL $$check (build/own/$$check.log)"; status=1; fi; \
+	done; exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: model-test check-function ci-flow

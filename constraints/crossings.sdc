@@ -2,7 +2,7 @@
 foreach p {0 1 2 3} {
   # Synthesis may merge a Gray register's top bit with its binary counter, so each bound starts at
   # the source clock and ends at the synchronizer's first stage, which the pointer alone feeds.
-  set write_sync [get_cells g_port\[$p\].u_write_sync.stage1_q*]
+  set write_sync [get_pins g_port\[$p\].u_write_sync.stage1_q*/D]
   # The Gray write pointer is bounded on data delay alone to 800 ps, so that delay plus launch skew
   # stays under one core period and no pointer is sampled torn.
   set_max_delay 800 -ignore_clock_latency -from [get_clocks rx_clk$p] -to $write_sync
@@ -19,7 +19,9 @@ foreach p {0 1 2 3} {
 
 # CORE TO RECEIVE
 foreach p {0 1 2 3} {
-  set capture [get_cells [list g_port\[$p\].u_freed_sync.stage1_q* g_port\[$p\].u_release_sync.stage1_q*]]
+  # The bound ends at the D pins: scan_en is an input on clk_core as well, and a bound to the whole
+  # cells would also take it into their SE pins.
+  set capture [get_pins [list g_port\[$p\].u_freed_sync.stage1_q*/D g_port\[$p\].u_release_sync.stage1_q*/D]]
   # The freed pointer and the release count are Gray coded and bounded like the write pointer.
   set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to $capture
   # Their synchronizers in rx_clkp take the place of a hold check.

@@ -244,6 +244,41 @@ The six survivors below change nothing that the interface note specifies, so we 
 
 We compared the bench's trace of every TLP in and out (header and time) in all twelve runs with and without each survivor. With the first five the traces were the same. With the last one, the first difference in every run was a completion of the configuration unit leaving one cycle earlier, and the random traffic that followed differed from there.
 
+Coverage
+--------
+
+The sign-off coverage check (``signoff run signoff/gwadar_swdp.toml --only coverage``, which ``make coverage`` runs) merges the line and branch coverage of all twelve runs on the RTL. A module counts once, however many instances it has. At least 90% of lines and 90% of branches are needed.
+
+We measured the RTL and testbench of commit ff9ae33 before and after the one exclusion below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Lines
+     - 99.899 % (989 of 990)
+     - 100 % (989 of 989)
+   * - Branches
+     - 99.737 % (379 of 380)
+     - 100 % (379 of 379)
+
+No stimulus was added, because the twelve runs already reach every line and branch but one. The point left was the default arm of the class case that forms ``sink_class_ok`` in ``swdp_alloc``. That case lists classes 0, 1 and 2, so its default arm is taken only by class code 3, which no unit sends. An ingress decodes a TLP as posted, non-posted or completion, a parked request is always non-posted, and the configuration unit requests only posted or completion. The other class cases in ``swdp_alloc`` take class 0 on their default arm, so they are reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Module
+     - Excluded point
+     - Reason
+   * - ``swdp_alloc``
+     - ``default: sink_class_ok[i] = 1'b0;``
+     - class code 3 never reaches the allocator, because an ingress decodes and parks only classes 0 to 2 and the configuration unit requests only class 0 or 2
+
+Nothing is left uncovered in lines or branches. Note that this coverage does not count values, so the items under Not covered below (the counters' wrap, a credit update in the grant cycle) are still not aimed at, although every line they pass through is reached. With the exclusion in place, the bench and mutants check gave the same results as above (every run passing, 26 of 30 and 18 of 20 mutants caught).
+
 Not covered
 -----------
 

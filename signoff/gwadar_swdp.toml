@@ -103,3 +103,9 @@ reason = "Gray freed pointers and NP release counts, each through its own swdp_s
 scheme = "qualified"
 from = ["g_port[0].u_rx_front.slot_header_q", "g_port[0].u_rx_front.slot_abort_q", "g_port[1].u_rx_front.slot_header_q", "g_port[1].u_rx_front.slot_abort_q", "g_port[2].u_rx_front.slot_header_q", "g_port[2].u_rx_front.slot_abort_q", "g_port[3].u_rx_front.slot_header_q", "g_port[3].u_rx_front.slot_abort_q"]
 reason = "header slots and abort flags are held, and read in clk_core only below the synchronized write pointer"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "swdp_alloc"
+text = ["default: sink_class_ok[i] = 1'b0;"]
+reason = "class code 3 never reaches the allocator, because an ingress decodes and parks only classes 0 to 2 and the configuration unit requests only class 0 or 2"
