@@ -46,3 +46,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS = $(WORK_HOME)/scan_chains.tsv
 export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
+
+# ROUTING
+export DETAILED_ROUTE_END_ITERATION = 64
+export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl

@@ -1,4 +1,4 @@
-set build $::env(BUILD_CTS)
+set build $::env(STAGE_DIR)
 set start [clock seconds]
 
 proc elapsed {start} {
@@ -22,6 +22,7 @@ source flow/clock_trunk.tcl
 # Placement had left some receive muxes up to 36 um from their pin. Each goes beside its pin, so the
 # receive tree starts at the west edge.
 set receive_nets {}
+set receive_muxes {}
 foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
   set pin [$block findBTerm $port]
   set pin_y [expr {[[$pin getBBox] yMin] / double($dbu)}]
@@ -29,7 +30,10 @@ foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
   set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
   place_clock_cell $receive_mux [expr {$core_x + 1.0}] $pin_y
   lappend receive_nets [[$receive_mux findITerm Y] getNet]
+  lappend receive_muxes $receive_mux
 }
+
+source flow/scan_feed.tcl
 
 # LEGALIZATION
 # The hub, the trunk and the receive muxes were dropped on placed logic. The legalizer makes room,
@@ -151,6 +155,78 @@ foreach entry $targets {
   utl::info FLW 845 [format "%s/%s on %s, %.1f um from its driver, expected at %.1f ps against a mean of %.1f" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance $best_estimate $target]
 }
+estimate_parasitics -placement
+
+# SCAN CLOCK BALANCE
+# In shift mode every register takes scan_clk through its domain's mux. The receive trees came out
+# about 120 ps shallower than the core's, so each receive feed is padded at the head of its chain
+# until its arrival plus its tree's mean depth matches the core's, within one pad. A temporary
+# clock on scan_clk gives the feed arrivals; test_mode holds every mux on its own clock meanwhile.
+proc mean_arrival {clock} {
+  set total 0.0
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+proc mux_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+create_clock -name scan_feed -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_feed]
+estimate_parasitics -placement
+set core_depth [expr {[mean_arrival clk_core] - [mux_arrival $mux A1]}]
+set core_feed [mux_arrival $mux B1]
+set pad_master [expr {[info exists ::env(SCAN_PAD_BUFFER)] ? $::env(SCAN_PAD_BUFFER) : "BUFx4_ASAP7_75t_R"}]
+set scan_pads 0
+foreach receive_mux $receive_muxes head $scan_chain_heads port {0 1 2 3} {
+  set depth [expr {[mean_arrival rx_clk$port] - [mux_arrival $receive_mux A1]}]
+  set target [expr {$core_feed + $core_depth - $depth}]
+  lassign [$head getLocation] head_x head_y
+  # A pad that leaves the feed further from its target than before is taken out again.
+  set pads 0
+  while {$pads < 10} {
+    set feed [mux_arrival $receive_mux B1]
+    if {$feed >= $target} break
+    set input [$head findITerm A]
+    set upstream [$input getNet]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_master] scan_clock_pad${port}_$pads]
+    set pad_net [odb::dbNet_create $block scan_clock_pad${port}_$pads]
+    $pad_net setSigType CLOCK
+    $input disconnect
+    [$pad findITerm A] connect $upstream
+    [$pad findITerm Y] connect $pad_net
+    $input connect $pad_net
+    place_clock_cell $pad [expr {$head_x / double($dbu) + 1.0}] [expr {$head_y / double($dbu)}]
+    estimate_parasitics -placement
+    if {abs([mux_arrival $receive_mux B1] - $target) >= abs($feed - $target)} {
+      $input disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      $input connect $upstream
+      estimate_parasitics -placement
+      break
+    }
+    set head $pad
+    incr pads
+    incr scan_pads
+  }
+  utl::info FLW 846 [format "scan_clk to port %d: feed %.1f ps against a target of %.1f (tree %.1f ps, core tree %.1f ps, core feed %.1f ps), %d pads" \
+    $port [mux_arrival $receive_mux B1] $target $depth $core_depth $core_feed $pads]
+}
+delete_clock [get_clocks scan_feed]
+
+# The feeds are no clock of the flow's constraints, so repair must leave them as built.
+set_dont_touch [get_nets scan_clk]
+foreach inst [$block getInsts] {
+  if {[string match scan_clock_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+detailed_placement
 estimate_parasitics -placement
 write_db $build/4_1_tree.odb
 

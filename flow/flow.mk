@@ -1,5 +1,6 @@
 # FLOW THROUGH GLOBAL PLACEMENT
 BUILD ?= build/flow
+TRUNK_STAGE ?= 6_final
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 PYTHON ?= python3
@@ -18,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=$(BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 FLOW_TCL = env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: gated-share gated-share-bad pictures synth floorplan place flow-report check-flow check-floorplan check-floorplan-bad early ci-flow clean-flow
+.PHONY: gated-share gated-share-bad pictures pictures-final synth floorplan place flow-report check-flow check-floorplan check-floorplan-bad early ci-flow clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -28,7 +29,8 @@ place: $(FLOW_RESULTS)/3_place.odb $(BUILD)/reports/place_timing.txt
 # Each stage reruns when its own part of config.mk changes, and only then.
 FLOW_SECTIONS_synth = /^export PLATFORM/{s=1} /^\# FLOORPLAN/{s=0}
 FLOW_SECTIONS_floorplan = /^\# FLOORPLAN/{s=1} /^\# PLACEMENT/{s=0}
-FLOW_SECTIONS_place = /^\# PLACEMENT/{s=1}
+FLOW_SECTIONS_place = /^\# PLACEMENT/{s=1} /^\# ROUTING/{s=0}
+FLOW_SECTIONS_route = /^\# ROUTING/{s=1}
 $(BUILD)/settings/%.mk: flow/config.mk
 	@mkdir -p $(@D)
 	@awk '$(FLOW_SECTIONS_$*) s' flow/config.mk > $@.new
@@ -104,9 +106,17 @@ pictures: $(FLOW_RESULTS)/3_place.odb flow/picture.tcl
 		$(OPENROAD) -no_splash -exit $(BUILD)/pictures/run.tcl > $(BUILD)/pictures/run.log 2>&1
 	test -s $(BUILD)/pictures/placement.png -a -s $(BUILD)/pictures/density.png
 
+pictures-final: $(FLOW_RESULTS)/6_final.odb flow/picture_final.tcl
+	@mkdir -p $(BUILD)/pictures
+	echo 'gui::show "source flow/picture_final.tcl" false' > $(BUILD)/pictures/final.tcl
+	env PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_DIR=$(BUILD)/pictures QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit $(BUILD)/pictures/final.tcl > $(BUILD)/pictures/final.log 2>&1
+	test -s $(BUILD)/pictures/layout.png -a -s $(BUILD)/pictures/clock_tree.png
+
 # GATED SHARE
-gated-share: $(FLOW_RESULTS)/3_place.odb scripts/gated_share.tcl
-	env GATED_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOW_TCL) scripts/gated_share.tcl > $(BUILD)/gated_share.log 2>&1 || { grep "^FAIL\|rror" $(BUILD)/gated_share.log; exit 1; }
+GATED_STAGE ?= 3_place
+gated-share: $(FLOW_RESULTS)/$(GATED_STAGE).odb scripts/gated_share.tcl
+	env GATED_ODB=$< $(FLOW_TCL) scripts/gated_share.tcl > $(BUILD)/gated_share.log 2>&1 || { grep "^FAIL\|rror" $(BUILD)/gated_share.log; exit 1; }
 	@grep "^clk_core\|^gated_share_pct\|^PASS" $(BUILD)/gated_share.log
 
 # The share must fail with two regions moved onto the ungated clock.
@@ -119,49 +129,75 @@ gated-share-bad: $(FLOW_RESULTS)/3_place.odb scripts/gated_share.tcl tests/cases
 	@echo "PASS gated_share fails with two regions on the ungated clock, as it must"
 
 # CLOCK TREE AND GLOBAL ROUTE
-# The stage works on its own copy of a placed database, taken once, so that it never rebuilds or
-# writes the placement. Remove the copy to take a newer one.
-BUILD_CTS ?= build/flow_cts
-CTS_PLACE ?= $(FLOW_RESULTS)/3_place.odb
-CTS_THREADS ?= 6
-CTS_TCL = env BUILD_CTS=$(BUILD_CTS) FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(DONT_USE)" \
-	$(OPENROAD) -exit -no_init -threads $(CTS_THREADS)
+# Both stages are the project's own scripts on the flow's databases. ORFS then routes, fills and
+# streams from the global route.
+STAGE_TCL = env STAGE_DIR=$(FLOW_RESULTS) STAGE_REPORTS=$(BUILD)/reports FLOW_HOME=$(FLOW_HOME) \
+	DONT_USE_CELLS="$(DONT_USE)" $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: cts trunk-report trunk-report-bad grt
+.PHONY: cts grt route final gds trunk-report trunk-report-bad
 
-$(BUILD_CTS)/3_place.odb:
-	@mkdir -p $(@D)
-	@test -f $(CTS_PLACE) || { echo "$(CTS_PLACE) is missing: run make place first"; exit 1; }
-	cp $(CTS_PLACE) $@
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
-$(BUILD_CTS)/4_cts.odb: $(BUILD_CTS)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/corners.tcl \
-		constraints/func.sdc constraints/flow.sdc constraints/crossings.sdc
-	env CTS_INPUT=$< $(CTS_TCL) flow/cts.tcl > $(BUILD_CTS)/cts.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD_CTS)/cts.log | tail -40; exit 1; }
-	@grep "FLW-08[24]" $(BUILD_CTS)/cts.log
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/scan_feed.tcl \
+		flow/corners.tcl constraints/func.sdc constraints/flow.sdc constraints/crossings.sdc
+	@mkdir -p $(BUILD)/reports
+	env CTS_INPUT=$< $(STAGE_TCL) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD)/cts.log | tail -40; exit 1; }
+	@grep "FLW-08[4-6]" $(BUILD)/cts.log
 
-cts: $(BUILD_CTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
+	@mkdir -p $(BUILD)/reports
+	$(STAGE_TCL) flow/global_route.tcl > $(BUILD)/grt.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD)/grt.log | tail -40; exit 1; }
+	@grep "FLW-08[45]\|GRT-0018\|overflow" $(BUILD)/grt.log | tail -20
 
-trunk-report: $(BUILD_CTS)/4_cts.odb scripts/trunk_report.tcl
-	@mkdir -p $(BUILD_CTS)/reports
-	@status=0; for corner in SS FF; do \
-		log=$(BUILD_CTS)/reports/trunk_$$corner.log; \
-		env TRUNK_CORNER=$$corner TRUNK_ODB=$< $(CTS_TCL) scripts/trunk_report.tcl > $$log 2>&1 || status=1; \
+# ROUTING, FILL AND FINAL DATABASE
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(BUILD)/settings/route.mk
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1 || { tail -40 $(BUILD)/route.log; exit 1; }
+	@grep "DRT-0198\|Total wire length\|Total number of vias\|violations" $(BUILD)/route.log | tail -6
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/final_rc.tcl
+	env QT_QPA_PLATFORM=offscreen $(ORFS) do-finish > $(BUILD)/final.log 2>&1 || { tail -40 $(BUILD)/final.log; exit 1; }
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds > $(BUILD)/gds.log 2>&1 || { tail -40 $(BUILD)/gds.log; exit 1; }
+	@ls -l $@
+
+# TRUNK REPORT
+# Each mode and corner in a session of its own
+trunk-report: $(FLOW_RESULTS)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
+	@mkdir -p $(BUILD)/reports
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+		log=$(BUILD)/reports/trunk_$${mode}_$$corner.log; \
+		env TRUNK_MODE=$$mode TRUNK_CORNER=$$corner TRUNK_ODB=$< $(STAGE_TCL) scripts/trunk_report.tcl > $$log 2>&1 || status=1; \
 		grep -q "^PASS trunk report" $$log || status=1; \
 		grep "^PASS\|^FAIL\|^INFO\|rror" $$log; \
-	done; exit $$status
+	done; done; exit $$status
 
 # The report must fail with the port 2 gate moved away from the hub.
-trunk-report-bad: $(BUILD_CTS)/4_cts.odb scripts/trunk_report.tcl tests/cases/trunk_gate_moved.tcl
-	@mkdir -p $(BUILD_CTS)/reports
-	@if env TRUNK_CORNER=SS TRUNK_ODB=$< TRUNK_CASE=tests/cases/trunk_gate_moved.tcl $(CTS_TCL) \
-		scripts/trunk_report.tcl > $(BUILD_CTS)/reports/trunk_bad.log 2>&1; then \
+trunk-report-bad: $(FLOW_RESULTS)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl tests/cases/trunk_gate_moved.tcl
+	@mkdir -p $(BUILD)/reports
+	@if env TRUNK_CORNER=SS TRUNK_ODB=$< TRUNK_CASE=tests/cases/trunk_gate_moved.tcl $(STAGE_TCL) \
+		scripts/trunk_report.tcl > $(BUILD)/reports/trunk_bad.log 2>&1; then \
 		echo "trunk_report passed a moved gate"; exit 1; fi
-	@grep -q "^FAIL gate u_clock_ctrl.u_gate_port2" $(BUILD_CTS)/reports/trunk_bad.log
-	@grep "^FAIL" $(BUILD_CTS)/reports/trunk_bad.log
+	@grep -q "^FAIL gate u_clock_ctrl.u_gate_port2" $(BUILD)/reports/trunk_bad.log
+	@grep "^FAIL" $(BUILD)/reports/trunk_bad.log
 
-$(BUILD_CTS)/5_1_grt.odb: $(BUILD_CTS)/4_cts.odb flow/global_route.tcl
-	@mkdir -p $(BUILD_CTS)/reports
-	$(CTS_TCL) flow/global_route.tcl > $(BUILD_CTS)/grt.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD_CTS)/grt.log | tail -40; exit 1; }
-	@grep "FLW-08[45]\|Total\|overflow" $(BUILD_CTS)/grt.log | tail -20
+# THRESHOLD MIX AND UTILIZATION
+MIX_STAGE ?= 6_final
+cell-mix: $(FLOW_RESULTS)/$(MIX_STAGE).odb scripts/cell_mix.tcl
+	env MIX_ODB=$< $(FLOW_TCL) scripts/cell_mix.tcl > $(BUILD)/cell_mix.log 2>&1 || { grep "^FAIL\|rror" $(BUILD)/cell_mix.log; exit 1; }
+	@grep -v "^\[\|^$$\|OpenROAD\|^Features\|^This program\|^license" $(BUILD)/cell_mix.log
 
-grt: $(BUILD_CTS)/5_1_grt.odb
+# The check must fail with most logic swapped to SLVT.
+cell-mix-bad: $(FLOW_RESULTS)/$(MIX_STAGE).odb scripts/cell_mix.tcl tests/cases/cell_mix_slvt.tcl
+	@if env MIX_ODB=$< MIX_CASE=tests/cases/cell_mix_slvt.tcl $(FLOW_TCL) scripts/cell_mix.tcl \
+		> $(BUILD)/cell_mix_bad.log 2>&1; then \
+		echo "cell_mix passed a design swapped to SLVT"; exit 1; fi
+	@grep -q "^FAIL SLVT share" $(BUILD)/cell_mix_bad.log
+	@grep "^FAIL" $(BUILD)/cell_mix_bad.log
+	@echo "PASS cell_mix fails with most logic on SLVT, as it must"
+
+-include flow/netlist_checks.mk

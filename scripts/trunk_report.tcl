@@ -11,13 +11,47 @@ read_db $::env(TRUNK_ODB)
 if {[info exists ::env(TRUNK_CASE)]} {
   source $::env(TRUNK_CASE)
 }
+set mode [expr {[info exists ::env(TRUNK_MODE)] ? $::env(TRUNK_MODE) : "func"}]
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-read_sdc constraints/crossings.sdc
+if {$mode eq "func"} {
+  read_sdc constraints/flow.sdc
+  read_sdc constraints/crossings.sdc
+  set clocks {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+} elseif {$mode eq "shift"} {
+  read_sdc constraints/shift.sdc
+  # OpenSTA passes no edge through an ICG whose test enable is held at 1, which would leave every
+  # gated register without an arrival here. The gates are open in shift either way.
+  unset_case_analysis [get_ports scan_en]
+  set clocks {scan_clk}
+} else {
+  puts "FAIL mode $mode, expected func or shift"
+  exit 1
+}
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# PARASITICS
+# Sign-off's own SPEF where given, else extraction of a routed database, else placement estimates
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {[info exists ::env(TRUNK_SPEF)]} {
+  read_spef $::env(TRUNK_SPEF)
+  puts "INFO parasitics from $::env(TRUNK_SPEF)"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  puts "INFO parasitics extracted from the routed database"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "INFO parasitics estimated from placement"
+}
+puts "INFO mode $mode, corner $corner"
 
 proc check {passed item text} {
   if {$passed} {
@@ -45,53 +79,95 @@ proc spread {values} {
   return [list $low $high $mean [expr {$high - $low}]]
 }
 
-# REGIONAL GATES
-# The window holds at SS, and the gates' spread at every corner.
-set gates [get_cells -filter "ref_name =~ ICG*" *]
-check [expr {[llength $gates] == 5}] "gate count" "[llength $gates], expected 5"
-set gate_arrivals {}
-foreach gate $gates {
-  set name [get_full_name $gate]
-  set time [arrival [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
-  if {$time eq {}} {
-    check 0 "gate $name" "no clock arrival"
-    continue
+# SCAN CLOCK FEEDS
+# In shift mode the gates are held open, and the five mux feeds are reported instead.
+proc scan_feeds {} {
+  set muxes [get_cells {u_core_clock_mux.u_mux g_port*.u_rx_clock_mux.u_mux}]
+  check [expr {[llength $muxes] == 5}] "clock mux count" "[llength $muxes], expected 5"
+  set times {}
+  foreach mux $muxes {
+    set time [arrival [get_pins -of_objects $mux -filter "lib_pin_name == B1"]]
+    if {$time eq {}} {
+      check 0 "feed [get_full_name $mux]" "no scan_clk arrival"
+      continue
+    }
+    puts [format "INFO feed %s/B1 %.1f ps from the scan_clk pin" [get_full_name $mux] $time]
+    lappend times $time
   }
-  lappend gate_arrivals $time
-  if {$corner eq "SS"} {
-    check [expr {$time >= 130 && $time <= 160}] "gate $name" [format "%.1f ps from the clk_core pin, window 130 to 160" $time]
-  } else {
-    puts [format "INFO gate %s %.1f ps from the clk_core pin" $name $time]
+  # The receive feeds are delayed on purpose by the difference in tree depth, so the spread is for
+  # information. Insertion and skew below are the targets.
+  if {[llength $times]} {
+    lassign [spread $times] low high mean range
+    puts [format "INFO feed spread %.1f ps (%.1f to %.1f)" $range $low $high]
   }
-}
-if {[llength $gate_arrivals]} {
-  lassign [spread $gate_arrivals] low high mean range
-  check [expr {$range <= 20}] "gate spread" [format "%.1f ps (%.1f to %.1f), at most 20" $range $low $high]
 }
 
-# BRANCHES
-# Each gate's branch and the ungated rest of clk_core, for diagnosis
-proc branch_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set output [$inst findITerm Y]
-    if {[string match BUF* [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend sinks {*}[branch_sinks [$output getNet]]
-    } elseif {[$master isSequential] || [$master isBlock]} {
-      lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+if {$mode eq "shift"} {
+  scan_feeds
+}
+
+if {$mode eq "func"} {
+  # REGIONAL GATES
+  # The window holds at SS, and the gates' spread at every corner.
+  set gates [get_cells -filter "ref_name =~ ICG*" *]
+  check [expr {[llength $gates] == 5}] "gate count" "[llength $gates], expected 5"
+  set gate_arrivals {}
+  foreach gate $gates {
+    set name [get_full_name $gate]
+    set time [arrival [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
+    if {$time eq {}} {
+      check 0 "gate $name" "no clock arrival"
+      continue
+    }
+    lappend gate_arrivals $time
+    if {$corner eq "SS"} {
+      check [expr {$time >= 130 && $time <= 160}] "gate $name" [format "%.1f ps from the clk_core pin, window 130 to 160" $time]
+    } else {
+      puts [format "INFO gate %s %.1f ps from the clk_core pin" $name $time]
     }
   }
-  return $sinks
-}
+  if {[llength $gate_arrivals]} {
+    lassign [spread $gate_arrivals] low high mean range
+    check [expr {$range <= 20}] "gate spread" [format "%.1f ps (%.1f to %.1f), at most 20" $range $low $high]
+  }
 
-set gated_pins {}
-foreach gate $gates {
+  # BRANCHES
+  # Each gate's branch and the ungated rest of clk_core, for diagnosis
+  proc branch_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set output [$inst findITerm Y]
+      if {[string match BUF* [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[branch_sinks [$output getNet]]
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    return $sinks
+  }
+
+  set gated_pins {}
+  foreach gate $gates {
+    set times {}
+    foreach pin [branch_sinks [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]] {
+      dict set gated_pins [get_full_name $pin] 1
+      set time [arrival $pin]
+      if {$time ne {}} {
+        lappend times $time
+      }
+    }
+    if {[llength $times]} {
+      lassign [spread $times] low high mean range
+      puts [format "INFO branch %s: %d sinks, min %.1f max %.1f mean %.1f ps" [get_full_name $gate] [llength $times] $low $high $mean]
+    }
+  }
   set times {}
-  foreach pin [branch_sinks [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]] {
-    dict set gated_pins [get_full_name $pin] 1
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[dict exists $gated_pins [get_full_name $pin]]} continue
     set time [arrival $pin]
     if {$time ne {}} {
       lappend times $time
@@ -99,21 +175,8 @@ foreach gate $gates {
   }
   if {[llength $times]} {
     lassign [spread $times] low high mean range
-    puts [format "INFO branch %s: %d sinks, min %.1f max %.1f mean %.1f ps" [get_full_name $gate] [llength $times] $low $high $mean]
+    puts [format "INFO branch ungated: %d sinks, min %.1f max %.1f mean %.1f ps" [llength $times] $low $high $mean]
   }
-}
-set times {}
-foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  if {[dict exists $gated_pins [get_full_name $pin]]} continue
-  set time [arrival $pin]
-  if {$time ne {}} {
-    lappend times $time
-  }
-}
-if {[llength $times]} {
-  lassign [spread $times] low high mean range
-  puts [format "INFO branch ungated: %d sinks, min %.1f max %.1f mean %.1f ps" [llength $times] $low $high $mean]
 }
 
 # INSERTION AND SKEW
@@ -133,7 +196,8 @@ foreach master [lsort -unique $macros] {
     }
   }
 }
-foreach clock {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+set clock_means {}
+foreach clock $clocks {
   set times {}
   set registers 0
   set unclocked 0
@@ -147,6 +211,9 @@ foreach clock {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
     }
     lappend times $time
     incr registers
+  }
+  if {[llength $times]} {
+    dict set clock_means $clock [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
   }
   set sram_pins [expr {[dict exists $sram_clock_pins $clock] ? [dict get $sram_clock_pins $clock] : {}}]
   set sram_times {}
@@ -171,34 +238,107 @@ foreach clock {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
   check [expr {$range <= 80}] "$clock skew" [format "%.1f ps, at most 80" $range]
 }
 
-# GRAY BUSES
-# Each bus is found from its synchronizer's first stage back to the registers that launch it. Its
-# data delay is bounded to 800 ps, so launch skew may take at most the remaining 200 ps of the period.
-foreach port {0 1 2 3} {
-  foreach {bus synchronizer} {write_gray_q u_write_sync freed_gray_q u_freed_sync release_gray_q u_release_sync} {
-    set capture [get_cells g_port\[$port\].$synchronizer.stage1_q*]
-    set data [get_pins -of_objects $capture -filter "lib_pin_name == D"]
-    set times {}
-    set launches 0
-    foreach cell [get_fanin -to $data -startpoints_only -only_cells -flat] {
-      set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-      if {![llength $clock_pin]} continue
-      incr launches
-      set time [arrival $clock_pin]
-      if {$time ne {}} {
-        lappend times $time
+proc budgeted {port unbudgeted} {
+  foreach pattern $unbudgeted {
+    if {[string match $pattern [get_name $port]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# PORT REGISTERS
+# Every register that a port reaches or that reaches a port stays within 50 ps of its clock's mean
+# over all the clock's registers, since the port budgets count from that mean.
+proc port_registers {} {
+  # Ports with a budget: clocks, resets and the test controls have none.
+  set unbudgeted {clk_core rx_clk* scan_clk rst_* scan_en test_mode}
+  set registers {}
+  set ports {}
+  foreach port [get_ports -filter "direction == input" *] {
+    if {[budgeted $port $unbudgeted]} {
+      lappend ports $port
+    }
+  }
+  foreach port $ports {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property $cell ref_name]]} continue
+      foreach clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
+        dict set registers [get_full_name $clock_pin] $clock_pin
       }
     }
-    if {![llength $times] || [llength $times] != $launches} {
-      check 0 "port $port $bus" "$launches launch registers, [llength $times] with a clock arrival"
+  }
+  foreach port [get_ports -filter "direction == output" *] {
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+      if {[string match ICG* [get_property $cell ref_name]]} continue
+      foreach clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
+        dict set registers [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+if {$mode eq "func"} {
+  set by_clock {}
+  foreach pin [port_registers] {
+    set time [arrival $pin]
+    if {$time eq {}} continue
+    foreach clock [get_property $pin clocks] {
+      dict lappend by_clock [get_name $clock] [list [get_full_name $pin] $time]
+    }
+  }
+  foreach clock $clocks {
+    if {![dict exists $clock_means $clock] || ![dict exists $by_clock $clock]} {
+      check 0 "$clock port registers" "no port registers or no mean"
       continue
     }
-    lassign [spread $times] low high mean range
-    check [expr {$range <= 200}] "port $port $bus" [format "launch skew %.1f ps over %d registers, at most 200" $range $launches]
+    set mean [dict get $clock_means $clock]
+    set worst {}
+    set worst_offset -1
+    foreach entry [dict get $by_clock $clock] {
+      lassign $entry name time
+      if {abs($time - $mean) > $worst_offset} {
+        set worst_offset [expr {abs($time - $mean)}]
+        set worst $name
+      }
+    }
+    check [expr {$worst_offset <= 50}] "$clock port registers" [format "%d, worst %s %.1f ps from the mean of %.1f, at most 50" \
+      [llength [dict get $by_clock $clock]] $worst $worst_offset $mean]
   }
 }
 
-puts "[expr {$failures ? "FAIL" : "PASS"}] trunk report $corner, $failures items failed"
+if {$mode eq "func"} {
+  # GRAY BUSES
+  # Each bus is found from its synchronizer's first stage back to the registers that launch it. Its
+  # data delay is bounded to 800 ps, so launch skew may take at most the remaining 200 ps of the period.
+  foreach port {0 1 2 3} {
+    foreach {bus synchronizer} {write_gray_q u_write_sync freed_gray_q u_freed_sync release_gray_q u_release_sync} {
+      set capture [get_cells g_port\[$port\].$synchronizer.stage1_q*]
+      set data [get_pins -of_objects $capture -filter "lib_pin_name == D"]
+      set times {}
+      set launches 0
+      foreach cell [get_fanin -to $data -startpoints_only -only_cells -flat] {
+        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {![llength $clock_pin]} continue
+        incr launches
+        set time [arrival $clock_pin]
+        if {$time ne {}} {
+          lappend times $time
+        }
+      }
+      if {![llength $times] || [llength $times] != $launches} {
+        check 0 "port $port $bus" "$launches launch registers, [llength $times] with a clock arrival"
+        continue
+      }
+      lassign [spread $times] low high mean range
+      check [expr {$range <= 200}] "port $port $bus" [format "launch skew %.1f ps over %d registers, at most 200" $range $launches]
+    }
+  }
+}
+
+puts "[expr {$failures ? "FAIL" : "PASS"}] trunk report $mode $corner, $failures items failed"
 if {$failures} {
   exit 1
 }
