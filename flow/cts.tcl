@@ -218,7 +218,9 @@ foreach receive_mux $receive_muxes head $scan_chain_heads port {0 1 2 3} {
 }
 delete_clock [get_clocks scan_feed]
 
-# The feeds are no clock of the flow's constraints, so repair must leave them as built.
+# The feeds are no clock of the flow's constraints, so repair must leave them as built. Their cells
+# join the supply nets first, because global_connect skips a cell marked dont_touch.
+global_connect
 set_dont_touch [get_nets scan_clk]
 foreach inst [$block getInsts] {
   if {[string match scan_clock_* [$inst getName]]} {
