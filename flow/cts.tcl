@@ -193,7 +193,7 @@ foreach receive_mux $receive_muxes head $scan_chain_heads port {0 1 2 3} {
     set input [$head findITerm A]
     set upstream [$input getNet]
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_master] scan_clock_pad${port}_$pads]
-    set pad_net [odb::dbNet_create $block scan_clock_pad${port}_$pads]
+    set pad_net [odb::dbNet_create $block scan_clock_pad${port}_${pads}_out]
     $pad_net setSigType CLOCK
     $input disconnect
     [$pad findITerm A] connect $upstream

@@ -36,7 +36,7 @@ $port_net setSigType CLOCK
 
 set scan_root [odb::dbInst_create $block $repeater_master scan_clock_root]
 [$scan_root findITerm A] connect $port_net
-set scan_root_net [odb::dbNet_create $block scan_clock_root]
+set scan_root_net [odb::dbNet_create $block scan_clock_root_out]
 $scan_root_net setSigType CLOCK
 [$scan_root findITerm Y] connect $scan_root_net
 set north_y [expr {$scan_y - 1.5}]
@@ -63,7 +63,7 @@ foreach pin [lrange $feed_pins 1 end] port {0 1 2 3} {
     set name scan_clock_feed${port}_$stage
     set repeater [odb::dbInst_create $block $repeater_master $name]
     [$repeater findITerm A] connect $upstream
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$repeater findITerm Y] connect $net
     lassign [feed_point [expr {($stage + 1) * $run / ($repeaters + 1)}] $west_x $north_y $scan_x] x y

@@ -39,7 +39,8 @@ module swdp_egress (
   beat_t      incoming;
   beat_t      skid_q [SKID_ENTRIES];
   beat_t      skid_head;
-  beat_t      tx_q;
+  logic [127:0] tx_data_q;
+  logic [2:0] tx_flags_q;            // abort, end, start
   logic       tx_valid_q;
   logic [1:0] skid_read_q;
   logic [1:0] skid_write_q;
@@ -76,11 +77,23 @@ module swdp_egress (
     end
   end
 
+  // The framing flags are reset, so that no transmit control output is unknown before the first
+  // beat. The data bits need no reset.
   always_ff @(posedge clock) begin
     if (from_skid) begin
-      tx_q <= skid_head;
+      tx_data_q <= skid_head.data;
     end else if (load_tx & in_valid) begin
-      tx_q <= incoming;
+      tx_data_q <= incoming.data;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      tx_flags_q <= '0;
+    end else if (from_skid) begin
+      tx_flags_q <= {skid_head.nullify, skid_head.last, skid_head.first};
+    end else if (load_tx & in_valid) begin
+      tx_flags_q <= {incoming.nullify, incoming.last, incoming.first};
     end
   end
 
@@ -130,10 +143,10 @@ module swdp_egress (
 
   // OUTPUTS
   assign tx_valid = tx_valid_q;
-  assign tx_data = tx_q.data;
-  assign tx_start = tx_q.first;
-  assign tx_end = tx_q.last;
-  assign tx_abort = tx_q.nullify;
+  assign tx_data = tx_data_q;
+  assign tx_start = tx_flags_q[0];
+  assign tx_end = tx_flags_q[1];
+  assign tx_abort = tx_flags_q[2];
   assign accept = accept_q;
   assign empty = ~tx_valid_q & skid_empty;
 
