@@ -78,8 +78,8 @@ First review
    * - DR-13
      - In shift mode the ``scan_clk`` feeds to the south-west muxes add 40 to 60 ps, so insertion and skew across the five trees can exceed 350 and 80 ps.
      - minor
-     - The five mux feeds are balanced within 20 ps, and the trunk report covers ``scan_clk`` in shift mode.
-     - trunk report
+     - The trunk report covers ``scan_clk`` in shift mode, with insertion and skew over every register and SRAM clock pin. The feeds are not balanced within 20 ps, as the plan had it. The receive trees came out 150 to 174 ps deep from mux to mean register against 320 ps for the core trees (SS, late arrivals), so balanced feeds would leave every receive register about 150 ps early in shift mode. The core mux takes ``scan_clk`` straight from the pin (13 ps), and each receive feed is a repeater chain padded until feed and tree together match the core's (156 to 188 ps, runs/routing.rst).
+     - trunk report, shift mode
    * - DR-14
      - With ``scan_en`` held at 1 in the flow, OpenSTA passes no edge through the ICGs, so thousands of flops get no hold repair in shift mode and sign-off fails shift hold.
      - minor

@@ -279,6 +279,49 @@ No stimulus was added, because the twelve runs already reach every line and bran
 
 Nothing is left uncovered in lines or branches. Note that this coverage does not count values, so the items under Not covered below (the counters' wrap, a credit update in the grant cycle) are still not aimed at, although every line they pass through is reached. With the exclusion in place, the bench and mutants check gave the same results as above (every run passing, 26 of 30 and 18 of 20 mutants caught).
 
+Netlist checks
+--------------
+
+Two of our own scripts run on the netlist of a placed or routed database, by default ``6_final.odb`` of the flow (``make scan-shift``, ``make reset-xsim``, another database with ``NETLIST_ODB=``). ``scripts/gate_netlist.tcl`` writes the netlist with OpenROAD's ``write_verilog`` and leaves out taps, fillers and decaps, which have no signal pin. A net that shares its name with an instance, which the database allows and Verilog does not, fails the check. The cells are simulated with the kit's own RVT Verilog models, copied at run time under the R, L and SL names by ``flow/netlist_checks.mk``. The copy leaves out each model's timing section and gives every flop and latch output 20 ps, so that a zero-delay clock tree of uneven depth cannot let a flop take its neighbour's new value at the same edge. The SRAMs use ``rtl/sim/fakeregfile_128x64.sv``. We checked the kit models in a small bench first: at a rising clock edge SDFH sets QN to the inverse of SI while SE is high and to the inverse of D otherwise, and the ICG latches ENA or SE while CLK is low and passes CLK when the latch holds 1.
+
+The scan shift check (``scripts/scan_shift.py``, ``tb/gate/scan_shift_tb.sv``) works in two steps:
+
+- It traces each chain in the netlist from ``scan_in[i]`` through SI pins to ``scan_out[i]``, through buffers and inverters only, and so finds the chain's length and inversion parity. A net that reaches no scan input or more than one, a loop, a chain that ends on another output, or a scan flop on no chain fails the check. Where the flow's ``scan_chains.tsv`` is present, each chain must hold the same flops in the same order.
+- Verilator then shifts all eight chains at once, with ``test_mode`` and ``scan_en`` at 1, the functional clocks stopped and ``scan_clk`` at 100 MHz through the clock muxes and the open regional gates. Each chain gets a single one among zeros and a single zero among ones, then three lengths of the longest chain in pseudo-random bits. From cycle L on, ``scan_out[i]`` must equal ``scan_in[i]`` of L cycles before, inverted when the parity is odd. Verilator built the kit's sequential UDPs into more than 200 MB of C++ for this block, so the script replaces them with always blocks for this run. Verilator is two-state, so this run shows an unknown value only as a wrong bit.
+
+The reset check (``scripts/reset_xsim.py``, ``tb/gate/reset_xsim_tb.sv``) runs Icarus Verilog in four states, with every flop and the SRAM contents starting at X. The five resets are held low for 16 core cycles with every clock running, the receive clocks 0.6% to 3.4% off the core clock. ``test_mode`` and ``scan_en`` are 0, and the inputs are idle (valid, start, end, abort and credit inputs low, data zero, ``txP_ready`` high). After the release the run waits 48 core cycles and then samples the outputs in 16 core cycles. The control outputs are taken from the netlist's port list: every output except ``txP_data`` and ``scan_out``, that is ``rxP_ready``, ``rxP_np_release``, ``txP_valid``, ``txP_start``, ``txP_end`` and ``txP_abort`` (24 bits). Each one that is X or Z in any sample is printed, and the check fails.
+
+Either check fails when a tool is missing, exits with an error or runs past its time limit, or when the bench does not reach its end. Each has a failing case in ``tests/cases``, run by its own rule:
+
+- ``make scan-shift-bad`` applies ``scan_broken_chain.tcl`` to a copy of the database. SE of the 41st flop of chain 2 and SI of the 101st flop of chain 5 are tied low. The rule passes only if chain 2 fails in simulation, chain 5 fails in the trace and the other six chains pass.
+- ``make reset-xsim-bad`` applies ``reset_cut.tcl``, which leaves D of the second stage of port 2's receive reset synchronizer undriven. The rule passes only if the check fails with ``rx2_ready`` unknown.
+
+Results on the placed database (``3_place.odb``) of the current flow, 89,437 cells in the netlist and 4,890 physical-only cells left out, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Rule
+     - Result
+     - Run time
+   * - ``scan-shift``
+     - pass. Chains 0 to 7 hold 727, 783, 783, 783, 2969, 2969, 2969 and 2967 flops (14,950 in all), every chain inverting, the same as the flow's chain list. 8971 cycles, at least 6002 bits compared per chain.
+     - 213 s, of which 205 s build the simulation
+   * - ``scan-shift-bad``
+     - fails as it must. Chain 2 gives 4114 wrong bits of 8188, chain 5 is broken after 100 flops, and 2869 flops are on no chain.
+     - 207 s
+   * - ``reset-xsim``
+     - fails. ``txP_start``, ``txP_end`` and ``txP_abort`` of all four ports are X in every sample. The other 12 control outputs are known.
+     - 37 s
+   * - ``reset-xsim-bad``
+     - fails as it must, with ``rx2_ready`` unknown as well.
+     - 37 s
+
+On the global-route database (``5_1_grt.odb``) of the same run, with 97,968 cells in the netlist, ``scan-shift`` passed with the same chains in 195 s and ``reset-xsim`` found the same 12 unknown outputs in 38 s. There the netlist writer renamed 16 nets of the scan clock feeds, which carry the names of their buffers.
+
+The reset failure comes from the design. The transmit register of ``swdp_egress`` has no reset, and ``txP_start``, ``txP_end`` and ``txP_abort`` come straight from it, so they stay unknown until the first beat is loaded. ``txP_valid`` is low throughout, so no beat is offered with them.
+
 Not covered
 -----------
 

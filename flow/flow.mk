@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=$(BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 FLOW_TCL = env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: gated-share gated-share-bad pictures pictures-final synth floorplan place flow-report check-flow check-floorplan check-floorplan-bad early ci-flow clean-flow
+.PHONY: gated-share gated-share-bad pictures pictures-final synth floorplan place flow-report check-flow check-floorplan check-floorplan-bad early ci-flow ci-netlist clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -92,7 +92,11 @@ early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/gwadar_swdp.toml -j $(FLOW_THREADS) --out $(BUILD)/early --early $(FLOW_RESULTS)/3_place.odb > $(BUILD)/early.log 2>&1 || { tail -40 $(BUILD)/early.log; exit 1; }
 	@tail -3 $(BUILD)/early.log
 
-ci-flow: place check-flow early check-floorplan-bad gated-share-bad check-floorplan gated-share
+ci-flow: place check-flow early check-floorplan-bad gated-share-bad check-floorplan gated-share ci-netlist
+
+# The four-state reset run on the placed netlist, with its failing case first
+ci-netlist: $(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory reset-xsim-bad reset-xsim NETLIST_ODB=$(FLOW_RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)

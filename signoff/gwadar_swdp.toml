@@ -1,5 +1,7 @@
 include = "signoff/gwadar_swdp.limits.toml"
 design = "design.json"
+# Gate-level runs of about 100,000 cells take several times the default time-outs.
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/gwadar_swdp/base/1_2_yosys.v"

@@ -1,0 +1,63 @@
+Clock stage, routing and sign-off
+=================================
+
+From this run on the clock stage and global route are stages of the flow in ``build/flow`` (``make cts grt``), and ORFS routes, fills and streams from there (``make route final gds``). ``make signoff`` runs the whole chain and then the sign-off command and our own checks.
+
+Run C2: clock stage and global route
+------------------------------------
+
+C2 is the clock stage and global route on the placement of commit 9eb2485 (the P3 placement again, rebuilt with the crossing bounds ending at D pins: WNS -2.1 ps, TNS -5.5 ps at SS). The scripts are those of commit 7766259, run on 6 threads for the clock stage and 7 for global route.
+
+Scan clock feeds
+~~~~~~~~~~~~~~~~
+
+``scan_clk`` enters the north edge beside ``clk_core``. C1 had left it on the net that placement had buffered, with no plan. We first balanced the five mux feeds within 20 ps, as the plan had it, with one buffer halfway along each run and pads on the early feeds::
+
+    [INFO FLW-0861] Scan clock feeds, round 0: 52.9, 164.9, 151.7, 136.2, 117.8 ps
+
+The receive muxes stand on the west edge up to 200 um from the pin, so balancing means 165 ps on every feed, the core's included. The core trees are 320 ps deep from mux to mean register and the receive trees 150 to 174 ps, so every core register would reach about 485 ps in shift mode, and the receive registers would stand 150 ps before them. Balanced feeds serve neither target.
+
+``flow/scan_feed.tcl`` now takes ``scan_clk`` straight from the pin into the core mux and runs a chain of BUFx12f repeaters, one every 60 um, to each receive mux along the north and west edges, clear of the SRAMs. After the trees are built, ``flow/cts.tcl`` pads each receive chain at its head with BUFx4 until its feed plus its tree depth matches the core's, and takes back a pad that overshoots. A temporary clock on ``scan_clk`` gives the feed arrivals in the session::
+
+    [INFO FLW-0846] scan_clk to port 0: feed 156.4 ps against a target of 169.2 (tree 164.4 ps, core tree 320.2 ps, core feed 13.4 ps), 0 pads
+    [INFO FLW-0846] scan_clk to port 1: feed 175.5 ps against a target of 159.6 (tree 174.0 ps, core tree 320.2 ps, core feed 13.4 ps), 1 pads
+    [INFO FLW-0846] scan_clk to port 2: feed 187.6 ps against a target of 183.4 (tree 150.2 ps, core tree 320.2 ps, core feed 13.4 ps), 2 pads
+    [INFO FLW-0846] scan_clk to port 3: feed 182.1 ps against a target of 173.6 (tree 160.0 ps, core tree 320.2 ps, core feed 13.4 ps), 3 pads
+
+One pad is about 35 ps, so the feeds land within half a pad of their targets. Repeaters every 40 um were slower than every 60 um (185 ps against 156 ps to port 0). The trunk report on the clock stage of the first try at this scheme, with placement parasitics, gave shift-mode insertion of 279.3 to 341.6 ps and skew 62.3 ps over all 14,950 registers and 16 SRAM clock pins.
+
+The repeaters and pads are marked dont_touch, because ``scan_clk`` is no clock of the flow's constraints and repair would otherwise buffer them again. ``global_connect`` skips a cell marked dont_touch (``ODB-0383``), so the script connects their supplies first. In C2 that came later, in a separate session on the global-route database, and the fix is in the script from commit 7766259.
+
+Repair
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS SS (ps)
+     - Setup TNS SS (ps)
+     - Hold WNS FF (ps)
+     - Hold TNS FF (ps)
+   * - tree built, before repair (placement parasitics)
+     - -69.4
+     - -5,217.2
+     - -49.7
+     - -18,656.6
+   * - after repair (placement parasitics)
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - global route, before repair
+     - -96.5
+     - -21,692.9
+     - -30.7
+     - -3,952.1
+   * - global route, after repair
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+
+The clock stage inserted 39 setup buffers and 2,586 hold buffers (6,029 cells in all, with the hold buffers' own splits) in 967 s. Global route ended without overflow (``Total 3998426 970993 24.28% 0 / 0 / 0``, 737,148 um) and its repair added 50 setup and 731 hold buffers, 783 cells. The stage took 1,873 s, of which 720 s were pin access and routing and 461 s hold repair, whose every buffer reroutes its nets. The worst endpoints before repair were port 2's transmit registers, as in C1, and the first hold endpoints scan SI pins.
