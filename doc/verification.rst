@@ -214,6 +214,8 @@ These results are from the sign-off bench and mutants check on commit 7f98203 (`
 
 All twelve runs together took 2.6 s on the sign-off build, and the whole bench check, build included, took 101 s.
 
+After the framing flags of the transmit register were given a reset (Netlist checks, below) and the link partner was given a check that they stay low from the core reset to the first beat, the function checks on commit 724a877 gave the same figures: rate 1000, latency 11, 26 of 30 and 18 of 20 mutants caught, and 100% of lines and branches. The twelve runs took 3.7 s.
+
 We checked the checks by building the bench on copies of the RTL with one fault each: a fixed-priority allocator, a credit test that allows one data credit too many, no Type 1 conversion, no release pulses, byte enables ignored on one register, and no ``txP_abort``. Every fault failed at least one run.
 
 Mutants

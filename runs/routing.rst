@@ -61,3 +61,13 @@ Repair
      - 0.0
 
 The clock stage inserted 39 setup buffers and 2,586 hold buffers (6,029 cells in all, with the hold buffers' own splits) in 967 s. Global route ended without overflow (``Total 3998426 970993 24.28% 0 / 0 / 0``, 737,148 um) and its repair added 50 setup and 731 hold buffers, 783 cells. The stage took 1,873 s, of which 720 s were pin access and routing and 461 s hold repair, whose every buffer reroutes its nets. The worst endpoints before repair were port 2's transmit registers, as in C1, and the first hold endpoints scan SI pins.
+
+Run R1: detailed route of C2, stopped
+-------------------------------------
+
+ORFS's detailed router took C2's global route on 7 threads. Pin access took 18 minutes, and the first pass ended after 41 minutes with 31,549 markers, most of them end-of-line keep-outs and rechecks on M2, at a peak of 28.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 31549.
+    [INFO DRT-0267] cpu time = 04:34:23, elapsed time = 00:41:19, memory = 27426.35 (MB), peak = 28610.08 (MB)
+
+By then the four-state reset run had found the transmit framing flags unknown after reset, and the RTL had changed (commit 9b81ac6), so C2's database was no longer the design. Two routers of this size do not fit in 47 GB together, so R1 was stopped in its second pass to leave the machine to F1. Nothing from R1 is signed off.

@@ -3,9 +3,13 @@ design = "design.json"
 # Gate-level runs of about 100,000 cells take several times the default time-outs.
 patience = 4
 
+# A trial on an earlier database: -D stage=5_1_grt
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/gwadar_swdp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gwadar_swdp/base/6_final.odb"
+odb = "build/flow/results/asap7/gwadar_swdp/base/$stage.odb"
 gds = "build/flow/results/asap7/gwadar_swdp/base/6_final.gds"
 
 # SRAM
@@ -80,12 +84,6 @@ reason = "the flops are swapped to scan flops at the floorplan and stitched afte
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
-modes = ["shift"]
-reason = "in shift every flop loads SI, so the reset inputs reach no register while shifting"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
 modes = ["func"]
@@ -98,8 +96,8 @@ reason = "Gray write pointers, each through its own swdp_sync into clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_port[0].u_ingress.freed_gray_q", "g_port[0].u_ingress.release_gray_q", "g_port[1].u_ingress.freed_gray_q", "g_port[1].u_ingress.release_gray_q", "g_port[2].u_ingress.freed_gray_q", "g_port[2].u_ingress.release_gray_q", "g_port[3].u_ingress.freed_gray_q", "g_port[3].u_ingress.release_gray_q"]
-reason = "Gray freed pointers and NP release counts, each through its own swdp_sync into rx_clkP"
+from = ["g_port[0].freed_gray", "g_port[1].freed_gray", "g_port[2].freed_gray", "g_port[3].freed_gray", "g_port[0].u_ingress.freed_gray_q", "g_port[0].u_ingress.release_gray_q", "g_port[1].u_ingress.freed_gray_q", "g_port[1].u_ingress.release_gray_q", "g_port[2].u_ingress.freed_gray_q", "g_port[2].u_ingress.release_gray_q", "g_port[3].u_ingress.freed_gray_q", "g_port[3].u_ingress.release_gray_q"]
+reason = "Gray freed pointers and NP release counts, each through its own swdp_sync into rx_clkP; synthesis names some freed-pointer flops after the top-level net g_port[P].freed_gray"
 
 [[crossing]]
 scheme = "qualified"
