@@ -1,6 +1,7 @@
 CONFIG  ?= signoff/gwadar_swdp.toml
 JOBS    ?= 8
 SIGNOFF ?= signoff
+SIGNOFF_ARGS ?=
 
 .PHONY: ci check-function bench mutants coverage model model-test signoff signoff-own
 
@@ -30,7 +31,7 @@ OWN_CHECKS = scan-shift scan-shift-bad reset-xsim reset-xsim-bad trunk-report tr
 
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/full > build/signoff_full.log 2>&1 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff_full.log 2>&1 || status=1; \
 	tail -1 build/signoff_full.log; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status

@@ -8,54 +8,58 @@ The picture is placement run P3 (commit 2526066): the eight SRAMs stand in two c
 
 ## Status
 
-The design is not signed off. The full design is placed on its floorplan with scan chains stitched, and its function checks pass. A first clock stage (trunk, five gates at the hub, balanced trees) has been run on the placement and globally routed, but detailed routing, GDS and the full sign-off run in both modes are not done, so the routed timing, power, drop and layout targets are open. RTL freeze has not been declared.
+@@STATUS@@
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, 7f98203 |
-| cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | sign-off bench check, 7f98203 |
-| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 86.7%, 90% | sign-off mutants check, 7f98203 |
-| setup at SS in `func` after placement, WNS no worse than -50 ps (ideal clocks) | -2.1 ps (TNS -5.5 ps) | P3, 2526066 |
-| outline 1.4:1 at 52% starting utilization | 200.83 x 142.83 um, 52.2% | P3, 2526066 |
-| at least 80% of `clk_core` flops behind a regional gate | 89.6% of 11,882 (placed netlist) | P3, 2526066 |
-| SLVT at most 35% of cells | 6.8% | P3, 2526066 |
-| about 46,000 cells (an estimate) | 89,428 placed, 91,130 synthesized | P3, 2526066 |
-| protocol models finish without error in five minutes | 105 s and 92 s, no error | runs/model_checking.rst |
-| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 133.1 to 133.2 ps at SS | C1 (tree on P3, placement parasitics), trunk report |
-| insertion at most 350 ps, skew at most 80 ps, SRAM pins included | `clk_core` 329.5 / 59.9 ps, receive clocks 208.3 / 43.1 ps at SS | C1, trunk report |
-| setup and hold after global route | -461.0 ps setup, -26.5 ps hold at FF, no overflow | C1 (runs/cts.rst) |
-| port skew, both modes, routed timing, IR drop, DRC, LVS, the full sign-off run | not run | |
+@@TABLE@@
 
 The cell count is twice the estimate. The first synthesis showed 15,500 flip-flops. The plan's estimate counted about 5,700 core flip-flops and left out the holding entries and the receive side, and most of the difference is in the 4-beat holding entries, the header slots and the skid buffers that the specification needs (runs/first_synthesis.rst). `DESC_ENTRIES` is therefore 7, the smallest count that keeps full rate at 64-byte payloads. The locked size setting is 92,000 cells.
 
 Flat timing across a hierarchy does not apply: the design is one flat level.
+
+## RTL freeze
+
+The RTL is frozen at commit 9b81ac6. Its last change gave the transmit framing flags a reset, because the four-state reset run on the placed netlist reported `FAIL reset xsim: 12 of 24 control outputs unknown after reset`. Any later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+## Open items
+
+Every miss of the sign-off run stands in `signoff/pending`, a row each with its figure:
+
+@@PENDING@@
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `gwadar_swdp`; `rtl/sim/` holds the SRAM simulation model |
-| `tb/` | self-checking testbench, twelve runs |
+| `tb/` | self-checking testbench, twelve runs; `tb/gate/` holds the two gate-level benches |
 | `model/` | Python reference model and its tests; `model/murphi/` holds the two protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes, the flow's own, and the crossing exceptions |
-| `flow/` | ORFS configuration, floorplan generator, grid, scan swap and stitch, checks |
+| `flow/` | ORFS configuration, floorplan generator, grid, scan swap and stitch, clock trunk and scan clock feeds, clock stage, global route, make rules |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, verification |
 | `runs/` | table of runs and the records of runs that decided something |
-| `tests/cases/` | test inputs written here (generated cases, the floorplan check's bad input) |
+| `scripts/` | the project's own checks on the layout: floorplan, gated share, trunk report, cell mix, netlist writer, scan shift and reset runs |
+| `tests/cases/` | test inputs written here (generated cases, and the failing case of each own check) |
 
 ## Tools
 
-The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-scripts in `/opt/orfs/flow` with OpenROAD and Yosys (with the built-in slang front end), Verilator, Python 3 with pytest, and, outside CI, Rumur from Debian for `make model`. `.ci/run` installs what is missing from Debian.
+The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-scripts in `/opt/orfs/flow` with OpenROAD, Yosys (with the built-in slang front end) and KLayout, Verilator, Icarus Verilog (the four-state reset run), Python 3 with pytest, and, outside CI, Rumur from Debian for `make model`. `.ci/run` installs what is missing from Debian.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and gated-share checks, each with its failing case |
-| `make bench` | sign-off's design and bench checks alone |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and gated-share checks and the four-state reset run on the placed netlist, each with its failing case |
+| `make bench`, `make coverage` | sign-off's design and bench checks, or its coverage check, alone |
 | `make place` | synthesis, floorplan and placement in `build/flow`, each stage redone only when its inputs change |
-| `make pictures` | the placement picture and density map of the placed database |
-| `make gated-share` | the share of `clk_core` flops behind a regional gate on the placed database |
-| `make cts trunk-report grt` | the clock stage on a copy of the placement in `build/flow_cts`, the trunk report at SS and FF, and global route (outside CI) |
+| `make cts grt route final gds` | the clock stage, global route with repair, detailed route and fill, the final database and the GDS, each from the one before |
+| `make signoff` | the whole chain to GDS, then `signoff run` on it (both modes, every check) and the own checks below, each printing its verdict |
+| `make trunk-report` | gate arrivals, insertion and skew per domain with SRAM pins, port registers and Gray bus skew, in `func` and `shift` at SS and FF, on `6_final.odb` (`TRUNK_STAGE=` for another) |
+| `make scan-shift`, `make reset-xsim` | the scan shift run through all eight chains and the four-state reset run, on the final netlist (`NETLIST_ODB=` for another) |
+| `make gated-share`, `make cell-mix` | the gated share of `clk_core` flops, and the SLVT share and utilization |
+| `make pictures`, `make pictures-final` | the placement and density pictures, and the routed layout and clock nets |
 | `make model` | both Murphi models (outside CI, a few minutes) |
+
+Each own check has a rule with `-bad` appended that must fail on its case in `tests/cases`.
