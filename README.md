@@ -8,11 +8,21 @@ The picture is placement run P3 (commit 2526066): the eight SRAMs stand in two c
 
 ## Status
 
-@@STATUS@@
+The design is not signed off. Run F1 (commit 9b81ac6, built by `make gds` from a clean checkout) has placed the full design, built the clock trunk, trees and scan clock feeds, and globally routed it with repair. Its detailed route, GDS and the full sign-off run in both modes are in progress and not reported here. A trial of sign-off's logic and layout checks on F1's clock-stage database passed size, structure, equiv, crossings, placement, macros, grid and gatesim, and failed rtl (see Open items).
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-@@TABLE@@
+| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off function checks, 724a877 |
+| cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | sign-off function checks, 724a877 |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 86.7%, 90% | sign-off function checks, 724a877 |
+| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off function checks, 724a877 |
+| outline 1.4:1 at 52% starting utilization | 200.83 x 142.83 um, 52.1% | F1, 9b81ac6 |
+| setup at SS in `func` after placement (ideal clocks) | WNS -0.9 ps, TNS -1.4 ps | F1, 9b81ac6 |
+| setup and hold after global route and repair | setup -0.6 ps at SS, hold met at FF, no overflow | F1, 9b81ac6 (runs/routing.rst) |
+| SLVT at most 35% of cells | 8.3% of 97,123 cells after global route | F1, 9b81ac6 |
+| about 46,000 cells (an estimate) | 89,239 placed, 90,976 synthesized | F1, 9b81ac6 |
+| protocol models finish without error in five minutes | 105 s and 92 s, no error | runs/model_checking.rst |
+| gate clock pins, insertion, skew, port registers, shift mode, routed timing, IR drop, DRC, LVS | in progress | F1 |
 
 The cell count is twice the estimate. The first synthesis showed 15,500 flip-flops. The plan's estimate counted about 5,700 core flip-flops and left out the holding entries and the receive side, and most of the difference is in the 4-beat holding entries, the header slots and the skid buffers that the specification needs (runs/first_synthesis.rst). `DESC_ENTRIES` is therefore 7, the smallest count that keeps full rate at 64-byte payloads. The locked size setting is 92,000 cells.
 
@@ -26,7 +36,7 @@ The RTL is frozen at commit 9b81ac6. Its last change gave the transmit framing f
 
 Every miss of the sign-off run stands in `signoff/pending`, a row each with its figure:
 
-@@PENDING@@
+No sign-off run on a routed database has finished yet, so `signoff/pending` has no rows. The trial on F1's clock-stage database failed `rtl`: 1,038 registers' next states differ from the RTL and 620 are unmatched, all in the ingress units, the allocator and the clock control, while `gatesim` passed all 24 runs on the same netlists. The cause is not found. Seven RTL registers have no partner in the netlist (`en_port_dup[3:0]` and `req_non_posted_q` of ports 1 to 3), which synthesis merged with equal registers.
 
 ## Layout of the repository
 
