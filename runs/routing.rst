@@ -71,3 +71,69 @@ ORFS's detailed router took C2's global route on 7 threads. Pin access took 18 m
     [INFO DRT-0267] cpu time = 04:34:23, elapsed time = 00:41:19, memory = 27426.35 (MB), peak = 28610.08 (MB)
 
 By then the four-state reset run had found the transmit framing flags unknown after reset, and the RTL had changed (commit 9b81ac6), so C2's database was no longer the design. Two routers of this size do not fit in 47 GB together, so R1 was stopped in its second pass to leave the machine to F1. Nothing from R1 is signed off.
+
+Run F1: the frozen RTL from a clean checkout
+--------------------------------------------
+
+F1 is ``make gds`` on a clean clone of commit 9b81ac6, with ``build`` linked to an empty folder and 8 threads throughout. It is the run that the README's figures come from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS (ps)
+     - Setup TNS SS (ps)
+     - Hold WNS FF (ps)
+     - Cells
+   * - synthesis
+     -
+     -
+     -
+     - 90,976
+   * - placement, ideal clocks
+     - -0.9
+     - -1.4
+     - not run
+     - 89,239
+   * - tree built, before repair (placement parasitics)
+     - -83.3
+     - -9,188.4
+     - -41.6
+     -
+   * - after the clock stage's repair
+     - 0.0
+     - 0.0
+     - 0.0
+     -
+   * - global route, before repair
+     - -47.7
+     - -10,107.5
+     - -11.4
+     -
+   * - global route, after repair
+     - -0.6
+     - -0.6
+     - 0.0
+     - 97,123
+
+The clock stage found 4,926 hold endpoints and added 6,018 hold cells, as in C2. Global route ended without overflow (``Total 3998531 960569 24.02% 0 / 0 / 0``, 729,697 um) and its repair added 55 setup and 151 hold buffers, far fewer than C2's 731, in 1,283 s. The scan clock feeds came out as follows::
+
+    [INFO FLW-0846] scan_clk to port 0: feed 158.6 ps against a target of 158.7 (tree 172.0 ps, core tree 317.2 ps, core feed 13.5 ps), 0 pads
+    [INFO FLW-0846] scan_clk to port 1: feed 137.4 ps against a target of 152.4 (tree 178.3 ps, core tree 317.2 ps, core feed 13.5 ps), 0 pads
+    [INFO FLW-0846] scan_clk to port 2: feed 190.8 ps against a target of 179.8 (tree 150.9 ps, core tree 317.2 ps, core feed 13.5 ps), 2 pads
+    [INFO FLW-0846] scan_clk to port 3: feed 186.1 ps against a target of 169.5 (tree 161.2 ps, core tree 317.2 ps, core feed 13.5 ps), 3 pads
+
+Port 1 stays 15 ps short of its target, because one more pad would overshoot by 20 ps.
+
+Sign-off trial on the clock-stage database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While F1 routed, sign-off's logic and layout checks ran on its ``4_cts.odb`` (``-D stage=4_cts``). size, structure, equiv, placement, macros and grid passed, and gatesim passed all 24 items, every run on the synthesized and the clock-stage netlists, in 1,105 s on 2 jobs. crossings first failed on 20 freed-pointer bits that synthesis had named after the top-level net (``g_port[0].freed_gray[2]``) and on the shift-mode reset entry, which matched nothing because shift mode is not searched. With both mended in the configuration it passed, 6 of 6.
+
+rtl failed::
+
+    FAIL  rtl          5 of 6 items passed, 539 s
+            fail registers: 1658 of 15069 registers' next states differ from the RTL: g_port[1].u_ingress.count_q[0], ...
+            note: 7 registers of the RTL have no partner: en_port_dup[2], en_port_dup[1], en_port_dup[0], g_port[3].u_ingress.req_non_posted_q, ...
+
+Its points list gives 1,038 registers that differ (345 in each of ports 1 to 3's ingress and 3 of ``en_port_q``), 620 unmatched (port 0's ingress and the allocator's credit registers) and 31 undecided. The seven registers without a partner were merged by synthesis with equal ones: ``en_port_dup_q`` with ``en_port_q``, and ``req_non_posted_q`` with a bit of the request class, which the netlist names ``req_class``. We have not traced whether the differing registers read those two, nor whether the check's handling of the merges or a real difference is behind the failure. Every bench run passes on the netlist. The next step is to keep the duplicates apart in synthesis and run the check again.

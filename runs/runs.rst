@@ -72,3 +72,36 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - 97,166
      - 13,559
      - cts.rst
+   * - C2
+     - 7766259 flow on the placement of 9eb2485 (RTL before the egress fix); scan clock feeds
+     - global route, repaired
+     - 0.0
+     - 0.0
+     - 0.0 (FF)
+     - 0
+     - not run
+     - not measured
+     - not measured
+     - routing.rst
+   * - R1
+     - C2 database
+     - detailed route, stopped in its second pass
+     -
+     -
+     -
+     - 0
+     - 31,549 router markers after the first pass
+     -
+     -
+     - routing.rst
+   * - F1
+     - 9b81ac6 (RTL freeze), ``make gds`` from a clean checkout, 8 threads
+     - global route, repaired
+     - -0.6
+     - -0.6
+     - 0.0 (FF)
+     - 0
+     - not run
+     - 97,123
+     - 13,541
+     - routing.rst
