@@ -25,15 +25,18 @@ model:
 
 # SIGN-OFF
 # The layout is rebuilt from the sources to GDS and judged in full in both modes. The project's own
-# checks then run on the same database. Every step runs, and each prints its verdict.
+# checks run beside it on the same database. Every step runs, and each prints its verdict.
 OWN_CHECKS = scan-shift scan-shift-bad reset-xsim reset-xsim-bad trunk-report trunk-report-bad \
 	cell-mix cell-mix-bad gated-share
 
 signoff: gds
+	@mkdir -p build
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff_full.log 2>&1 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff_full.log 2>&1 & \
+	run=$$!; \
+	$(MAKE) --no-print-directory signoff-own FLOW_THREADS=4 NETLIST_THREADS=4 || status=1; \
+	wait $$run || status=1; \
 	tail -1 build/signoff_full.log; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
 signoff-own:
