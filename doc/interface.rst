@@ -294,7 +294,7 @@ Both resets are asynchronous inputs, synchronized inside. In the table, "sampled
    * - ``rst_rxP_n`` low
      - Flushes port P's receive side alone. ``rxP_ready`` falls. The beat already taken is still written to the buffer. A TLP that was only partly received is ended as aborted at its extent. Every TLP already received is still forwarded, and non-posted releases are neither lost nor repeated (those due during the reset come after it). ``rx_clkP`` must run through the reset so that the flush can finish. It must be held for at least 8 ``rx_clkP`` cycles.
 
-``rxP_ready`` and ``txP_valid`` are low from the third edge of their clock after the reset input falls until at least the third edge after it rises. No beat is taken while the logic behind a port is in reset. A beat offered in the first cycle after a reset ends simply waits for ``rxP_ready``.
+``rxP_ready`` and ``txP_valid`` are low from the third edge of their clock after the reset input falls until at least the third edge after it rises. ``txP_start``, ``txP_end`` and ``txP_abort`` are low from the same edge until the first beat is offered. No beat is taken while the logic behind a port is in reset. A beat offered in the first cycle after a reset ends simply waits for ``rxP_ready``.
 
 Outcomes where requests meet
 ----------------------------
