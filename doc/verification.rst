@@ -322,7 +322,29 @@ Results on the placed database (``3_place.odb``) of the current flow, 89,437 cel
 
 On the global-route database (``5_1_grt.odb``) of the same run, with 97,968 cells in the netlist, ``scan-shift`` passed with the same chains in 195 s and ``reset-xsim`` found the same 12 unknown outputs in 38 s. There the netlist writer renamed 16 nets of the scan clock feeds, which carry the names of their buffers.
 
-The reset failure comes from the design. The transmit register of ``swdp_egress`` has no reset, and ``txP_start``, ``txP_end`` and ``txP_abort`` come straight from it, so they stay unknown until the first beat is loaded. ``txP_valid`` is low throughout, so no beat is offered with them.
+The reset failure comes from the design. The transmit register of ``swdp_egress`` has no reset, and ``txP_start``, ``txP_end`` and ``txP_abort`` come straight from it, so they stay unknown until the first beat is loaded. ``txP_valid`` is low throughout, so no beat is offered with them. The framing flags now have a reset (commit 9b81ac6, the RTL freeze), and the link partner of the testbench checks that they stay low from the core reset to the first beat.
+
+On F1's placed database (commit 9b81ac6) the reset check passed: ``PASS reset xsim: 24 control outputs known in all 16 samples after reset (33 s)``. On F1's global-route database (97,131 cells in the netlist), every rule gave its expected result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Rule
+     - Result
+     - Run time
+   * - ``scan-shift``
+     - pass, the same eight chains (727, 783, 783, 783, 2969, 2969, 2969 and 2967 flops), 8971 cycles
+     - 263 s
+   * - ``scan-shift-bad``
+     - fails as it must, on chains 2 and 5 only
+     - 274 s
+   * - ``reset-xsim``
+     - pass, 24 control outputs known in all 16 samples
+     - 31 s
+   * - ``reset-xsim-bad``
+     - fails as it must, with ``rx2_ready`` unknown
+     - 26 s
 
 Not covered
 -----------

@@ -137,3 +137,58 @@ rtl failed::
             note: 7 registers of the RTL have no partner: en_port_dup[2], en_port_dup[1], en_port_dup[0], g_port[3].u_ingress.req_non_posted_q, ...
 
 Its points list gives 1,038 registers that differ (345 in each of ports 1 to 3's ingress and 3 of ``en_port_q``), 620 unmatched (port 0's ingress and the allocator's credit registers) and 31 undecided. The seven registers without a partner were merged by synthesis with equal ones: ``en_port_dup_q`` with ``en_port_q``, and ``req_non_posted_q`` with a bit of the request class, which the netlist names ``req_class``. We have not traced whether the differing registers read those two, nor whether the check's handling of the merges or a real difference is behind the failure. Every bench run passes on the netlist. Two more trials ruled out the first guesses. A netlist of our own from Yosys, with every flip-flop kept so that none is merged (14,987 flip-flops against the flow's 14,955), still gave 1,046 differing registers, again in ports 1 to 3's ingress and the four gate enables, and none in port 0's ingress. The ingress takes its port number as a parameter, and port 0 alone has the broadcast and upstream logic. A netlist built with every ingress at port 0 gave 263 differing registers and 192 RTL registers without a partner, so a check that elaborated every ingress as port 0 does not explain the failure either. The cause is still open.
+
+Trunk report on F1's global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make trunk-report TRUNK_STAGE=5_1_grt`` reads the global-route database with placement parasitics (it has no wires yet), one session a mode and corner. Late and early arrivals are averaged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``func`` SS
+     - ``func`` FF
+     - ``shift`` SS
+     - ``shift`` FF
+     - Target
+   * - gate clock pins (ps)
+     - 133.0 to 133.1
+     - 72.4 to 72.5
+     - gates open
+     - gates open
+     - 130 to 160 at SS, within 20
+   * - ``clk_core`` insertion, skew (ps)
+     - 327.0, 56.5
+     - 209.1, 45.3
+     -
+     -
+     - 350, 80
+   * - receive clocks, worst insertion and skew (ps)
+     - 219.8, 48.0
+     - 136.2, 27.2
+     -
+     -
+     - 350, 80
+   * - ``scan_clk`` insertion, skew (ps)
+     -
+     -
+     - 338.9, **88.3**
+     - 214.3, 49.2
+     - 350, 80
+   * - port registers, worst distance from the clock's mean (ps)
+     - 20.2
+     - 17.9
+     -
+     -
+     - 50
+   * - worst Gray bus launch skew (ps)
+     - passes
+     - passes
+     -
+     -
+     - 200
+
+In shift mode at SS the scan clock skew is 88.3 ps against 80, the one miss (``FAIL scan_clk skew 88.3 ps, at most 80``). The earliest sinks are at 250.5 ps. Port 1's feed stayed 15 ps short of its target because a 35 ps pad would overshoot, and port 0's write clocks hang 43 ps before its registers (the receive domain's own skew of 48.0 ps). A finer pad cell and a later net for port 0's write clocks are the fix for the next run. The failing case (``make trunk-report-bad``, port 2's gate moved to the south-east corner) failed as it must, with five items.
+
+The gated share on the same database is 89.6% (10,649 of 11,882 ``clk_core`` flops), and the SLVT share 8.3% of 97,123 cells, at 55.0% utilization of the core by cells and SRAMs.
