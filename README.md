@@ -8,7 +8,7 @@ The picture is placement run P3 (commit 2526066): the eight SRAMs stand in two c
 
 ## Status
 
-The design is not signed off. Run F1 (commit 9b81ac6, built by `make gds` from a clean checkout) has placed the full design, built the clock trunk, trees and scan clock feeds, and globally routed it with repair. Its detailed route, GDS and the full sign-off run in both modes are in progress and not reported here. A trial of sign-off's logic and layout checks on F1's clock-stage database passed size, structure, equiv, crossings, placement, macros, grid and gatesim, and failed rtl (see Open items).
+The design is not signed off. Run F1 (commit 9b81ac6, built by `make gds` from a clean checkout) has placed the full design, built the clock trunk, trees and scan clock feeds, and globally routed it with repair. The figures below come from F1 and from the function checks of commit 724a877. F1's detailed route had come down to 3 router markers when this README was written, and its GDS and the full sign-off run in both modes are not reported here. A trial of sign-off's logic and layout checks on F1's clock-stage database passed size, structure, equiv, crossings, placement, macros, grid and gatesim, and failed rtl (see Open items).
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
@@ -22,7 +22,13 @@ The design is not signed off. Run F1 (commit 9b81ac6, built by `make gds` from a
 | SLVT at most 35% of cells | 8.3% of 97,123 cells after global route | F1, 9b81ac6 |
 | about 46,000 cells (an estimate) | 89,239 placed, 90,976 synthesized | F1, 9b81ac6 |
 | protocol models finish without error in five minutes | 105 s and 92 s, no error | runs/model_checking.rst |
-| gate clock pins, insertion, skew, port registers, shift mode, routed timing, IR drop, DRC, LVS | in progress | F1 |
+| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 133.0 to 133.1 ps at SS | F1, 9b81ac6, trunk report on the global route (placement parasitics) |
+| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 327.0 / 56.5 ps, receive clocks at most 219.8 / 48.0 ps at SS | F1, 9b81ac6, same report |
+| the same for `scan_clk` in `shift` | 338.9 ps, **88.3 ps skew (missed)** at SS; 214.3 / 49.2 ps at FF | F1, 9b81ac6, same report |
+| port registers within 50 ps of the clock's mean, every corner | at most 20.2 ps | F1, 9b81ac6, same report |
+| at least 80% of `clk_core` flops behind a regional gate | 89.6% of 11,882 | F1, 9b81ac6, global-route netlist |
+| scan shift through every chain, no control output unknown after reset | pass, pass | F1, 9b81ac6, global-route netlist |
+| routed timing, IR drop, DRC, LVS, the full sign-off run in both modes | not yet run | F1 detailed route in progress |
 
 The cell count is twice the estimate. The first synthesis showed 15,500 flip-flops. The plan's estimate counted about 5,700 core flip-flops and left out the holding entries and the receive side, and most of the difference is in the 4-beat holding entries, the header slots and the skid buffers that the specification needs (runs/first_synthesis.rst). `DESC_ENTRIES` is therefore 7, the smallest count that keeps full rate at 64-byte payloads. The locked size setting is 92,000 cells.
 
