@@ -192,3 +192,25 @@ Trunk report on F1's global route
 In shift mode at SS the scan clock skew is 88.3 ps against 80, the one miss (``FAIL scan_clk skew 88.3 ps, at most 80``). The earliest sinks are at 250.5 ps. Port 1's feed stayed 15 ps short of its target because a 35 ps pad would overshoot, and port 0's write clocks hang 43 ps before its registers (the receive domain's own skew of 48.0 ps). A finer pad cell and a later net for port 0's write clocks are the fix for the next run. The failing case (``make trunk-report-bad``, port 2's gate moved to the south-east corner) failed as it must, with five items.
 
 The gated share on the same database is 89.6% (10,649 of 11,882 ``clk_core`` flops), and the SLVT share 8.3% of 97,123 cells, at 55.0% utilization of the core by cells and SRAMs.
+
+F1 detailed route
+~~~~~~~~~~~~~~~~~
+
+Pin access took about 9 minutes and the first pass 34 minutes at a peak of 28.7 GB, on 8 threads. The markers fell over the passes as follows::
+
+    [INFO DRT-0199]   Number of violations = 30532.
+    [INFO DRT-0199]   Number of violations = 3571.
+    [INFO DRT-0199]   Number of violations = 2415.
+    [INFO DRT-0199]   Number of violations = 87.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 3.
+
+The second and third passes took about 35 and 21 minutes, and the markers then fell from 2,415 to 87 in one pass. The last three stayed through every later pass, all on one trunk net on M4::
+
+    violation type: Rect Only
+        srcs: net:clock_trunk_315393
+        bbox = (81.8520, 86.4840) - (81.8760, 86.5200) on Layer M4
+
+The trunk nets carry the double-width, double-spacing rule on every layer, and the router took part of this one down to M4, where a double-width wire is not a plain rectangle at its via. The plan has the trunk on M6 and M7. The next run gives the rule to M6 and M7 alone and keeps the trunk nets there, which leaves M4 wires at their default width. With three markers the router goes on to its 64th pass, about a minute each.
