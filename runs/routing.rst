@@ -207,10 +207,14 @@ Pin access took about 9 minutes and the first pass 34 minutes at a peak of 28.7 
     [INFO DRT-0199]   Number of violations = 6.
     [INFO DRT-0199]   Number of violations = 3.
 
-The second and third passes took about 35 and 21 minutes, and the markers then fell from 2,415 to 87 in one pass. The last three stayed through every later pass, all on one trunk net on M4::
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 13:30:42, elapsed time = 01:54:52, memory = 26342.08 (MB), peak = 30496.05 (MB)
+
+The second and third passes took about 35 and 21 minutes, and the markers then fell from 2,415 to 87 in one pass. The last three stood for about 15 passes, all on one trunk net on M4::
 
     violation type: Rect Only
         srcs: net:clock_trunk_315393
         bbox = (81.8520, 86.4840) - (81.8760, 86.5200) on Layer M4
 
-The trunk nets carry the double-width, double-spacing rule on every layer, and the router took part of this one down to M4, where a double-width wire is not a plain rectangle at its via. The plan has the trunk on M6 and M7. The next run gives the rule to M6 and M7 alone and keeps the trunk nets there, which leaves M4 wires at their default width. With three markers the router goes on to its 64th pass, about a minute each.
+The 23rd pass cleared them. The trunk nets carry the double-width, double-spacing rule on every layer, and the router took part of this one down to M4, where a double-width wire is not a plain rectangle at its via. The plan has the trunk on M6 and M7. Giving the rule to M6 and M7 alone and keeping the trunk nets there would save the 15 passes (about 40 minutes). The signal wiring is 561,599 um with 1,010,166 vias, and nothing is routed above M7.
