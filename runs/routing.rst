@@ -218,3 +218,55 @@ The second and third passes took about 35 and 21 minutes, and the markers then f
         bbox = (81.8520, 86.4840) - (81.8760, 86.5200) on Layer M4
 
 The 23rd pass cleared them. The trunk nets carry the double-width, double-spacing rule on every layer, and the router took part of this one down to M4, where a double-width wire is not a plain rectangle at its via. The plan has the trunk on M6 and M7. Giving the rule to M6 and M7 alone and keeping the trunk nets there would save the 15 passes (about 40 minutes). The signal wiring is 561,599 um with 1,010,166 vias, and nothing is routed above M7.
+
+F1 sign-off run
+~~~~~~~~~~~~~~~
+
+``make gds`` then finished the final database and the GDS (ORFS's final report read 8.65 mV worst drop on VDD, with its own sources). The full sign-off run on them took about 43 minutes on 8 jobs, from the clone with the configuration of commit 42b54f4::
+
+    PASS  lvs          7 of 7 items passed, 526 s
+    FAIL  electrical   6 of 13 items passed, 714 s
+            fail slew/func/SS: 13 pins over; worst g_port[0].u_rx_clock_mux.u_mux/A2 0.6002 ns (at most 0.32), ...
+            fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[1], scan_in[4], scan_in[6]
+    FAIL  slack        32 of 36 items passed, 720 s
+            fail hold/func/FF: -0.002247 ns (at least 0), g_port[2].u_ingress.park_pointer_q[4]$_DFFE_PP_/QN to g_port[2].u_ingress.capture_code_q[4]$_DFFE_PP_/SI; 5 of 30464 endpoints miss, by 0.006505 ns in all
+            fail hold/shift/FF: -0.025031 ns (at least 0), g_port[3].u_rx_front.write_gray_q[6]$_SDFFE_PN0P_/QN to g_port[3].u_write_sync.stage1_q[6]$_DFF_P_/D; 61 of 30536 endpoints miss, by 0.4199 ns in all
+    FAIL  ir           0 of 2 items passed, 1830 s
+            fail drop/VDD: 3.3123 % (at most 2), 23.2 mV at clkload511 (57.348, 83.43)
+            fail drop/VSS: 3.1807 % (at most 2), 22.3 mV at clkbuf_3_2_0_g_port[2].u_egress.clock (57.348, 98.82)
+    PASS  routing      5 of 5 items passed, 1958 s
+    PASS  gatesim      24 of 24 items passed, 2170 s
+    PASS  drc          3 of 3 items passed, 2261 s
+    FAIL  rtl          5 of 6 items passed, 2491 s
+    PASS  clocks       22 of 22 items passed, 2575 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL gwadar_swdp (not signed off): 23 passed; failed: rtl, ir, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Setup FF (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - ``func``
+     - 4.7
+     - 173.0
+     - 5.5
+     - -2.2
+   * - ``shift``
+     - 807.1
+     - 887.7
+     - -5.5
+     - -25.0
+
+Power is 113.5 mW, of which 18.7 mW is clock and 66.8 mW the SRAMs. Clock latency is 293 ps, clock skew 81 ps and port skew 46 ps, clock-pin slew 59 ps. The die is 29,431 um2 at 55.5% utilization, with 97,123 cells.
+
+What the misses call for, in the next run:
+
+- Hold on the routed database: an ECO stage on extracted parasitics, for both modes, before the final report.
+- Shift-mode hold: the flow times only ``func``. Either the flow repairs with the shift constraints too, or the functional D pins, which take nothing while ``scan_en`` holds SE at 1, get a hold exception in the shift SDC with that argument written beside it.
+- Slew: buffer ``test_mode`` and its inverter output to the five muxes in the clock stage.
+- Port buffers: put the port buffer of each ``scan_in`` ahead of the chain when stitching.
+- Drop: a denser M8 and M9 mesh, and power sources of the bumps' real pitch.

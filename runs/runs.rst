@@ -95,13 +95,13 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      -
      - routing.rst
    * - F1
-     - 9b81ac6 (RTL freeze), ``make gds`` from a clean checkout, 8 threads
-     - global route, repaired
-     - -0.6
-     - -0.6
-     - 0.0 (FF)
+     - 9b81ac6 (RTL freeze), ``make gds`` from a clean checkout, 8 threads; sign-off with 42b54f4
+     - GDS, full sign-off run (both modes, extracted)
+     - 4.7
+     - 0.0
+     - -25.0 (shift FF), -2.2 (func FF)
      - 0
-     - not run
+     - 0 router markers, 0 DRC markers, LVS clean
      - 97,123
      - 13,541
      - routing.rst

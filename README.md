@@ -2,33 +2,34 @@
 
 Gwadar-SWDP is the cut-through datapath of a 16-lane, four-port PCIe Gen5 switch, implemented as one flat block in the ASAP7 kit at a 1.0 GHz core clock. Each x4 port delivers TLPs on its own receive clock into a two-clock staging buffer of two 128x64 SRAMs. Ingress units decode and route each TLP as soon as its header is in, a round-robin allocator per egress grants it with a credit check, and a 4x4 crossbar carries it to the egress. A TLP cuts through when its egress is idle and holds credits for the whole TLP, and is otherwise stored and forwarded. The core clock runs into five regional clock gates, one per port region and one for the crossbar and allocators.
 
-![Placed layout](doc/images/placement.png)
+![Routed layout](doc/images/layout.png)
 
-The picture is placement run P3 (commit 2526066): the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. Its density map is doc/images/density.png.
+The picture is the routed layout of run F1 (commit 9b81ac6), with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run P3 are doc/images/placement.png and density.png.
 
 ## Status
 
-The design is not signed off. Run F1 (commit 9b81ac6, built by `make gds` from a clean checkout) has placed the full design, built the clock trunk, trees and scan clock feeds, and globally routed it with repair. The figures below come from F1 and from the function checks of commit 724a877. F1's detailed route had come down to 3 router markers when this README was written, and its GDS and the full sign-off run in both modes are not reported here. A trial of sign-off's logic and layout checks on F1's clock-stage database passed size, structure, equiv, crossings, placement, macros, grid and gatesim, and failed rtl (see Open items).
+The design is not signed off. Run F1 (commit 9b81ac6, the RTL freeze) built the full design from a clean checkout to a routed database and GDS with `make gds`, and the full sign-off run in both modes (`signoff run`, configuration of commit 42b54f4) ended `SIGNOFF FAIL gwadar_swdp (not signed off): 23 passed; failed: rtl, ir, slack, electrical, record`. DRC, LVS, routing, placement, grid, macros, crossings, equiv, gatesim, power, clocks, sdc, constrained, exceptions, bench, coverage and mutants pass. Setup is met in both modes at every corner (4.7 ps at SS in `func`). Hold misses by up to 25 ps in `shift` and 2.2 ps in `func`, the static drop is 3.3% against 2%, 13 pins miss the slew limit on the test-mode select nets, three scan inputs have no port buffer, and the rtl check fails with its cause not found. Each miss stands in `signoff/pending` and under Open items. The run was made from the clone's own folder, where `../shared/lock` does not exist, so its lock check was not applicable. The lock check passes in the project's own checkout. The own checks ran on the same database (scan shift, the reset run and their failing cases pass as they must).
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off function checks, 724a877 |
-| cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | sign-off function checks, 724a877 |
-| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 86.7%, 90% | sign-off function checks, 724a877 |
-| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off function checks, 724a877 |
-| outline 1.4:1 at 52% starting utilization | 200.83 x 142.83 um, 52.1% | F1, 9b81ac6 |
-| setup at SS in `func` after placement (ideal clocks) | WNS -0.9 ps, TNS -1.4 ps | F1, 9b81ac6 |
-| setup and hold after global route and repair | setup -0.6 ps at SS, hold met at FF, no overflow | F1, 9b81ac6 (runs/routing.rst) |
-| SLVT at most 35% of cells | 8.3% of 97,123 cells after global route | F1, 9b81ac6 |
-| about 46,000 cells (an estimate) | 89,239 placed, 90,976 synthesized | F1, 9b81ac6 |
+| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, F1 run (42b54f4) |
+| cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | same |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 86.7%, 90% | function checks, 724a877 |
+| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F1 run |
+| setup and hold in `func` and `shift`, SS and FF, extracted parasitics | setup +4.7 ps (`func` SS); hold -2.2 ps (`func` FF), **-25.0 ps (`shift` FF)** | sign-off slack check, F1 |
+| port registers near their clock's mean (the command's rule) | pass, port skew 46 ps | sign-off clocks check, F1 |
+| routing on M1 to M7, no router marker, DRC, LVS | pass, 561,600 um, nothing above M7, 0 DRC markers | sign-off routing, drc and lvs checks, F1 |
+| static IR drop at most 2% per rail, 3 mW per SRAM | **3.31% VDD, 3.18% VSS** at 113.5 mW | sign-off ir check, F1 |
+| slew and capacitance limits, a buffer at every port | **13 pins over the slew limit, 3 scan inputs unbuffered** | sign-off electrical check, F1 |
+| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 133.0 to 133.1 ps at SS | F1, trunk report on the global route (placement parasitics) |
+| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 327.0 / 56.5 ps, receive clocks at most 219.8 / 48.0 ps at SS | same report |
+| the same for `scan_clk` in `shift` | 338.9 ps, **88.3 ps skew** at SS; 214.3 / 49.2 ps at FF | same report |
+| at least 80% of `clk_core` flops behind a regional gate | 89.6% of 11,882 | F1, global-route netlist |
+| SLVT at most 35% of cells | 8.3% of 97,123 cells | F1, global route |
+| scan shift through every chain, no control output unknown after reset | pass, pass | F1, final netlist |
+| outline 1.4:1 at 52% starting utilization | 200.83 x 142.83 um, 52.1%; 55.5% after routing | F1 |
+| about 46,000 cells (an estimate) | 97,123 placed after routing, 90,968 synthesized | F1 |
 | protocol models finish without error in five minutes | 105 s and 92 s, no error | runs/model_checking.rst |
-| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 133.0 to 133.1 ps at SS | F1, 9b81ac6, trunk report on the global route (placement parasitics) |
-| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 327.0 / 56.5 ps, receive clocks at most 219.8 / 48.0 ps at SS | F1, 9b81ac6, same report |
-| the same for `scan_clk` in `shift` | 338.9 ps, **88.3 ps skew (missed)** at SS; 214.3 / 49.2 ps at FF | F1, 9b81ac6, same report |
-| port registers within 50 ps of the clock's mean, every corner | at most 20.2 ps | F1, 9b81ac6, same report |
-| at least 80% of `clk_core` flops behind a regional gate | 89.6% of 11,882 | F1, 9b81ac6, global-route netlist |
-| scan shift through every chain, no control output unknown after reset | pass, pass | F1, 9b81ac6, global-route netlist |
-| routed timing, IR drop, DRC, LVS, the full sign-off run in both modes | not yet run | F1 detailed route in progress |
 
 The cell count is twice the estimate. The first synthesis showed 15,500 flip-flops. The plan's estimate counted about 5,700 core flip-flops and left out the holding entries and the receive side, and most of the difference is in the 4-beat holding entries, the header slots and the skid buffers that the specification needs (runs/first_synthesis.rst). `DESC_ENTRIES` is therefore 7, the smallest count that keeps full rate at 64-byte payloads. The locked size setting is 92,000 cells.
 
@@ -40,9 +41,17 @@ The RTL is frozen at commit 9b81ac6. Its last change gave the transmit framing f
 
 ## Open items
 
-Every miss of the sign-off run stands in `signoff/pending`, a row each with its figure:
+Every miss of F1's sign-off run stands in `signoff/pending`, a row each with its figure:
 
-No sign-off run on a routed database has finished yet, so `signoff/pending` has no rows. The trial on F1's clock-stage database failed `rtl`: 1,038 registers' next states differ from the RTL and 620 are unmatched, all in the ingress units, the allocator and the clock control, while `gatesim` passed all 24 runs on the same netlists. The cause is not found. Seven RTL registers have no partner in the netlist (`en_port_dup[3:0]` and `req_non_posted_q` of ports 1 to 3), which synthesis merged with equal registers.
+- `electrical:slew/*`: `test_mode` and its select inverter reach the five clock muxes unbuffered (0.600 ns against 0.32), because repair skips a net that the flow's constraints hold constant.
+- `electrical:port_buffers`: `scan_in[1]`, `scan_in[4]` and `scan_in[6]` meet their first SI pin with no buffer, because the chains are stitched after the port buffers.
+- `slack:hold/func/FF`: -2.2 ps on 5 scan SI pins. The routed database has had no hold repair on extracted parasitics, and the ECO stage for it is not written yet.
+- `slack:hold/shift/*`: up to -25.0 ps on 61 endpoints, mostly the receive-to-core Gray pointers, which share `scan_clk` in shift mode. The flow repairs hold in the functional mode only.
+- `ir:drop/*`: 3.31% and 3.18%, worst beside the west SRAM columns. The M8 and M9 straps at 21.6 um, fed over their M9 block pins, are too sparse.
+- `rtl:registers`: 1,648 registers' next states differ from the RTL while equiv and every gatesim run pass. The cause is not found (runs/routing.rst).
+- `record`: the run was made without `--record`, so `runs/signoff.csv` is not written yet.
+
+The trunk report's one miss, the `scan_clk` skew of 88.3 ps in shift mode at SS on the global route, is our own check and is listed here too. The trunk report on the routed database had not finished when these figures were taken.
 
 ## Layout of the repository
 
