@@ -270,3 +270,18 @@ What the misses call for, in the next run:
 - Slew: buffer ``test_mode`` and its inverter output to the five muxes in the clock stage.
 - Port buffers: put the port buffer of each ``scan_in`` ahead of the chain when stitching.
 - Drop: a denser M8 and M9 mesh, and power sources of the bumps' real pitch.
+
+Trunk report on F1's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With its own extraction (the platform's RCX rules) the trunk report read the five gates at 92.5 ps and ``clk_core`` insertion at 219.6 ps at SS, far below the sign-off run's parasitics. Read again with sign-off's ``SS.spef`` (``TRUNK_SPEF``), it gives::
+
+    FAIL gate u_clock_ctrl.u_gate_port0.u_icg 122.0 ps from the clk_core pin, window 130 to 160
+    PASS clk_core insertion min 260.0 max 316.7 mean 285.0 ps, at most 350
+    PASS clk_core skew 56.7 ps, at most 80
+    PASS rx_clk0 insertion min 146.2 max 200.5 mean 189.8 ps, at most 350
+    PASS rx_clk0 skew 54.3 ps, at most 80
+    PASS scan_clk insertion min 236.1 max 327.4 mean 292.6 ps, at most 350
+    FAIL scan_clk skew 91.4 ps, at most 80
+
+The trunk stages were chosen for 133 ps on placement parasitics with M5 clock wires, and the routed trunk runs faster on M6. One more stage, or RVT trunk buffers, would bring the gates into the window. The shift-mode skew needs the finer pads and the later net for port 0's write clocks named above. The ``make trunk-report`` rule does not yet take sign-off's SPEF by itself.

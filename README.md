@@ -8,7 +8,7 @@ The picture is the routed layout of run F1 (commit 9b81ac6), with the M8 and M9 
 
 ## Status
 
-The design is not signed off. Run F1 (commit 9b81ac6, the RTL freeze) built the full design from a clean checkout to a routed database and GDS with `make gds`, and the full sign-off run in both modes (`signoff run`, configuration of commit 42b54f4) ended `SIGNOFF FAIL gwadar_swdp (not signed off): 23 passed; failed: rtl, ir, slack, electrical, record`. DRC, LVS, routing, placement, grid, macros, crossings, equiv, gatesim, power, clocks, sdc, constrained, exceptions, bench, coverage and mutants pass. Setup is met in both modes at every corner (4.7 ps at SS in `func`). Hold misses by up to 25 ps in `shift` and 2.2 ps in `func`, the static drop is 3.3% against 2%, 13 pins miss the slew limit on the test-mode select nets, three scan inputs have no port buffer, and the rtl check fails with its cause not found. Each miss stands in `signoff/pending` and under Open items. The run was made from the clone's own folder, where `../shared/lock` does not exist, so its lock check was not applicable. The lock check passes in the project's own checkout. The own checks ran on the same database (scan shift, the reset run and their failing cases pass as they must).
+The design is not signed off. Run F1 (commit 9b81ac6, the RTL freeze) built the full design from a clean checkout to a routed database and GDS with `make gds`, and the full sign-off run in both modes (`signoff run`, configuration of commit 42b54f4) ended `SIGNOFF FAIL gwadar_swdp (not signed off): 23 passed; failed: rtl, ir, slack, electrical, record`. DRC, LVS, routing, placement, grid, macros, crossings, equiv, gatesim, power, clocks, sdc, constrained, exceptions, bench, coverage and mutants pass. Setup is met in both modes at every corner (4.7 ps at SS in `func`). Hold misses by up to 25 ps in `shift` and 2.2 ps in `func`, the static drop is 3.3% against 2%, 13 pins miss the slew limit on the test-mode select nets, three scan inputs have no port buffer, and the rtl check fails with its cause not found. Each miss stands in `signoff/pending` and under Open items. The run was made from the clone's own folder, where `../shared/lock` does not exist, so its lock check was not applicable. The lock check passes in the project's own checkout. The own checks ran on the same database: scan shift, the reset run and their failing cases pass as they must, and the trunk report misses the gate window and the shift-mode skew (Open items).
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
@@ -21,9 +21,9 @@ The design is not signed off. Run F1 (commit 9b81ac6, the RTL freeze) built the 
 | routing on M1 to M7, no router marker, DRC, LVS | pass, 561,600 um, nothing above M7, 0 DRC markers | sign-off routing, drc and lvs checks, F1 |
 | static IR drop at most 2% per rail, 3 mW per SRAM | **3.31% VDD, 3.18% VSS** at 113.5 mW | sign-off ir check, F1 |
 | slew and capacitance limits, a buffer at every port | **13 pins over the slew limit, 3 scan inputs unbuffered** | sign-off electrical check, F1 |
-| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 133.0 to 133.1 ps at SS | F1, trunk report on the global route (placement parasitics) |
-| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 327.0 / 56.5 ps, receive clocks at most 219.8 / 48.0 ps at SS | same report |
-| the same for `scan_clk` in `shift` | 338.9 ps, **88.3 ps skew** at SS; 214.3 / 49.2 ps at FF | same report |
+| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | **122.0 to 122.9 ps** at SS, within 0.9 ps | F1, trunk report on the routed database with sign-off's SS parasitics |
+| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 316.7 / 56.7 ps, receive clocks at most 205.2 / 54.3 ps at SS | same report |
+| the same for `scan_clk` in `shift` | 327.4 ps, **91.4 ps skew** at SS | same report |
 | at least 80% of `clk_core` flops behind a regional gate | 89.6% of 11,882 | F1, global-route netlist |
 | SLVT at most 35% of cells | 8.3% of 97,123 cells | F1, global route |
 | scan shift through every chain, no control output unknown after reset | pass, pass | F1, final netlist |
@@ -51,7 +51,7 @@ Every miss of F1's sign-off run stands in `signoff/pending`, a row each with its
 - `rtl:registers`: 1,648 registers' next states differ from the RTL while equiv and every gatesim run pass. The cause is not found (runs/routing.rst).
 - `record`: the run was made without `--record`, so `runs/signoff.csv` is not written yet.
 
-The trunk report's one miss, the `scan_clk` skew of 88.3 ps in shift mode at SS on the global route, is our own check and is listed here too. The trunk report on the routed database had not finished when these figures were taken.
+Our own trunk report, on the routed database with sign-off's SS parasitics, misses two targets. The five gates see the clock at 122.0 to 122.9 ps against the 130 ps floor, because the routed trunk on M6 is faster than the placement estimate (133 ps) that set its stages. The `scan_clk` skew in shift mode is 91.4 ps against 80 (88.3 ps already on the global route). The trunk report's own extraction read the gates at 92.5 ps, far below sign-off's parasitics, so the figures above use sign-off's SPEF (`TRUNK_SPEF`). The report's FF and shift-mode FF sessions on sign-off's SPEF were not run.
 
 ## Layout of the repository
 
