@@ -34,6 +34,7 @@ foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
 }
 
 source flow/scan_feed.tcl
+source flow/test_mode_feed.tcl
 
 # LEGALIZATION
 # The hub, the trunk and the receive muxes were dropped on placed logic. The legalizer makes room,

@@ -146,7 +146,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/scan_feed.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/scan_feed.tcl flow/test_mode_feed.tcl \
 		flow/corners.tcl constraints/func.sdc constraints/flow.sdc constraints/crossings.sdc
 	@mkdir -p $(BUILD)/reports
 	env CTS_INPUT=$< $(STAGE_TCL) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD)/cts.log | tail -40; exit 1; }

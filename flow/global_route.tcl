@@ -39,7 +39,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 utl::info FLW 852 "Setup repair took [expr {[clock seconds] - $repair_start}] s"
 estimate_parasitics -global_routing
 set repair_start [clock seconds]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 utl::info FLW 853 "Hold repair took [expr {[clock seconds] - $repair_start}] s"
 global_route -start_incremental
 detailed_placement

@@ -152,6 +152,18 @@ set chain_file [open $::env(SCAN_CHAINS) w]
 puts $chain_file "chain\tposition\tflop\tclock\tfirst_stage"
 dict for {chain members} $chains {
   set previous [port_load_net scan_in\[$chain\]]
+
+  # A scan input that was unread until now has no port buffer yet, and gets one at its pin.
+  set in_port [$block findBTerm scan_in\[$chain\]]
+  if {$previous eq [$in_port getNet]} {
+    set buffer [odb::dbInst_create $block $buffer_master scan_in${chain}_buffer]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block scan_in${chain}_buffer_out]
+    [$buffer findITerm Y] connect $previous
+    set in_box [$in_port getBBox]
+    $buffer setLocation [$in_box xMin] [expr {[$in_box yMin] - 2 * [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+  }
   set position 0
   foreach inst $members {
     [$inst findITerm SI] connect $previous
