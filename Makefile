@@ -25,8 +25,9 @@ model:
 
 # SIGN-OFF
 # The layout is rebuilt from the sources to GDS and judged in full in both modes. The project's own
-# checks run beside it on the same database. Every step runs, and each prints its verdict.
-OWN_CHECKS = scan-shift scan-shift-bad reset-xsim reset-xsim-bad trunk-report trunk-report-bad \
+# checks run beside it on the same database, and the trunk report last, on the parasitics that sign-off
+# extracted. Every step runs, and each prints its verdict.
+OWN_CHECKS = scan-shift scan-shift-bad reset-xsim reset-xsim-bad trunk-report-bad \
 	cell-mix cell-mix-bad gated-share
 
 signoff: gds
@@ -37,6 +38,8 @@ signoff: gds
 	$(MAKE) --no-print-directory signoff-own FLOW_THREADS=4 NETLIST_THREADS=4 || status=1; \
 	wait $$run || status=1; \
 	tail -1 build/signoff_full.log; \
+	if $(MAKE) --no-print-directory trunk-report TRUNK_SPEF_DIR=build/signoff/full/parasitics > build/own/trunk-report.log 2>&1; \
+	then echo "PASS trunk-report"; else echo "FAIL trunk-report (build/own/trunk-report.log)"; status=1; fi; \
 	exit $$status
 
 signoff-own:

@@ -170,12 +170,16 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	@ls -l $@
 
 # TRUNK REPORT
-# Each mode and corner in a session of its own
+# Each mode and corner in a session of its own. With TRUNK_SPEF_DIR set, the report reads the
+# parasitics that sign-off extracted for each corner, and fails where one is missing.
+TRUNK_SPEF_DIR ?=
 trunk-report: $(FLOW_RESULTS)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 	@mkdir -p $(BUILD)/reports
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 		log=$(BUILD)/reports/trunk_$${mode}_$$corner.log; \
-		env TRUNK_MODE=$$mode TRUNK_CORNER=$$corner TRUNK_ODB=$< $(STAGE_TCL) scripts/trunk_report.tcl > $$log 2>&1 || status=1; \
+		spef=; if [ -n "$(TRUNK_SPEF_DIR)" ]; then spef=TRUNK_SPEF=$(TRUNK_SPEF_DIR)/$$corner.spef; \
+			[ -f $(TRUNK_SPEF_DIR)/$$corner.spef ] || { echo "FAIL no $(TRUNK_SPEF_DIR)/$$corner.spef"; status=1; continue; }; fi; \
+		env TRUNK_MODE=$$mode TRUNK_CORNER=$$corner TRUNK_ODB=$< $$spef $(STAGE_TCL) scripts/trunk_report.tcl > $$log 2>&1 || status=1; \
 		grep -q "^PASS trunk report" $$log || status=1; \
 		grep "^PASS\|^FAIL\|^INFO\|rror" $$log; \
 	done; done; exit $$status
