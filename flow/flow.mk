@@ -152,8 +152,11 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/clock_t
 	env CTS_INPUT=$< $(STAGE_TCL) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD)/cts.log | tail -40; exit 1; }
 	@grep "FLW-08[4-6]" $(BUILD)/cts.log
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl
+# Shift-mode hold first, in a session of its own, then the functional repairs
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/shift_hold.tcl flow/global_route.tcl constraints/shift.sdc
 	@mkdir -p $(BUILD)/reports
+	$(STAGE_TCL) flow/shift_hold.tcl > $(BUILD)/shift_hold.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD)/shift_hold.log | tail -40; exit 1; }
+	@grep "FLW-085[67]\|FLW-0841" $(BUILD)/shift_hold.log
 	$(STAGE_TCL) flow/global_route.tcl > $(BUILD)/grt.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD)/grt.log | tail -40; exit 1; }
 	@grep "FLW-08[45]\|GRT-0018\|overflow" $(BUILD)/grt.log | tail -20
 

@@ -5,7 +5,7 @@ set start [clock seconds]
 source flow/corners.tcl
 
 # DESIGN
-read_db $stage_dir/4_cts.odb
+read_db $stage_dir/5_0_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 read_sdc constraints/crossings.sdc
