@@ -373,7 +373,9 @@ module swdp_ingress #(
   end
 
   // DESCRIPTOR QUEUE
-  descriptor_t            queue_q [DESC_ENTRIES];
+  // Packed, so that synthesis maps it to flops named by bit position. As a memory it lost its constant
+  // fields and had the other columns renumbered, and the netlist's names no longer matched the RTL's.
+  descriptor_t [DESC_ENTRIES-1:0] queue_q;
   logic [INDEX_WIDTH-1:0] head_q;
   logic [INDEX_WIDTH-1:0] tail_q;
   logic [COUNT_WIDTH-1:0] count_q;
