@@ -136,7 +136,7 @@ rtl failed::
             fail registers: 1658 of 15069 registers' next states differ from the RTL: g_port[1].u_ingress.count_q[0], ...
             note: 7 registers of the RTL have no partner: en_port_dup[2], en_port_dup[1], en_port_dup[0], g_port[3].u_ingress.req_non_posted_q, ...
 
-Its points list gives 1,038 registers that differ (345 in each of ports 1 to 3's ingress and 3 of ``en_port_q``), 620 unmatched (port 0's ingress and the allocator's credit registers) and 31 undecided. The seven registers without a partner were merged by synthesis with equal ones: ``en_port_dup_q`` with ``en_port_q``, and ``req_non_posted_q`` with a bit of the request class, which the netlist names ``req_class``. We have not traced whether the differing registers read those two, nor whether the check's handling of the merges or a real difference is behind the failure. Every bench run passes on the netlist. Two more trials ruled out the first guesses. A netlist of our own from Yosys, with every flip-flop kept so that none is merged (14,987 flip-flops against the flow's 14,955), still gave 1,046 differing registers, again in ports 1 to 3's ingress and the four gate enables, and none in port 0's ingress. The ingress takes its port number as a parameter, and port 0 alone has the broadcast and upstream logic. A netlist built with every ingress at port 0 gave 263 differing registers and 192 RTL registers without a partner, so a check that elaborated every ingress as port 0 does not explain the failure either. The cause is still open.
+Its points list gives 1,038 registers that differ (345 in each of ports 1 to 3's ingress and 3 of ``en_port_q``), 620 unmatched (port 0's ingress and the allocator's credit registers) and 31 undecided. The seven registers without a partner were merged by synthesis with equal ones: ``en_port_dup_q`` with ``en_port_q``, and ``req_non_posted_q`` with a bit of the request class, which the netlist names ``req_class``. We have not traced whether the differing registers read those two, nor whether the check's handling of the merges or a real difference is behind the failure. Every bench run passes on the netlist. Two more trials ruled out the first guesses. A netlist of our own from Yosys, with every flip-flop kept so that none is merged (14,987 flip-flops against the flow's 14,955), still gave 1,046 differing registers, again in ports 1 to 3's ingress and the four gate enables, and none in port 0's ingress. The ingress takes its port number as a parameter, and port 0 alone has the broadcast and upstream logic. A netlist built with every ingress at port 0 gave 263 differing registers and 192 RTL registers without a partner, so a check that elaborated every ingress as port 0 does not explain the failure either. The cause was found later, in the synthesized names of the descriptor queue's flops (second_pass.rst).
 
 Trunk report on F1's global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
