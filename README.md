@@ -81,6 +81,7 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | `make place` | synthesis, floorplan and placement in `build/flow`, each stage redone only when its inputs change |
 | `make cts grt route final gds` | the clock stage, global route with repair, detailed route and fill, the final database and the GDS, each from the one before |
 | `make signoff` | the whole chain to GDS, then `signoff run` on it (both modes, every check) and the own checks below, each printing its verdict |
+| `make handoff` | the hand-off views from `6_final.odb` in `build/handoff`: GDS, abstract LEF, netlist without supply pins, SPEF (sign-off's extraction when it has run), the SDC of each mode, and a functional timing model at SS and FF |
 | `make trunk-report` | gate arrivals, insertion and skew per domain with SRAM pins, port registers and Gray bus skew, in `func` and `shift` at SS and FF, on `6_final.odb` (`TRUNK_STAGE=` for another) |
 | `make scan-shift`, `make reset-xsim` | the scan shift run through all eight chains and the four-state reset run, on the final netlist (`NETLIST_ODB=` for another) |
 | `make gated-share`, `make cell-mix` | the gated share of `clk_core` flops, and the SLVT share and utilization |
