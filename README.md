@@ -37,7 +37,13 @@ Flat timing across a hierarchy does not apply: the design is one flat level.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9b81ac6. Its last change gave the transmit framing flags a reset, because the four-state reset run on the placed netlist reported `FAIL reset xsim: 12 of 24 control outputs unknown after reset`. Any later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit 9b81ac6. Its last change before the freeze gave the transmit framing flags a reset, because the four-state reset run on the placed netlist reported `FAIL reset xsim: 12 of 24 control outputs unknown after reset`. Any later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+Changes after the freeze:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 90f2a45 | the ingress descriptor queue is a packed array | F1's sign-off report, `rtl: 1648 of 15069 registers' next states differ from the RTL`. As a memory the queue lost its constant columns in synthesis and the rest were renumbered, so the netlist's flops no longer matched the RTL's by name (runs/second_pass.rst) |
 
 ## Open items
 
