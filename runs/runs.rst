@@ -105,3 +105,14 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - 97,123
      - 13,541
      - routing.rst
+   * - E2
+     - F1's ``4_cts.odb``, shift-mode hold session of 3a15958 and global route, 8 and 6 threads
+     - global route with repair (trial)
+     - -0.1
+     - -0.1
+     - 0 (shift FF before: -25.3)
+     - 0
+     - not run
+     -
+     -
+     - second_pass.rst
