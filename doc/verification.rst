@@ -346,6 +346,8 @@ On F1's placed database (commit 9b81ac6) the reset check passed: ``PASS reset xs
      - fails as it must, with ``rx2_ready`` unknown
      - 26 s
 
+On F2's final database (commit b0422db, 99,301 cells), in ``make signoff``, ``scan-shift`` passed through the eight chains (727, 783, 783, 783, 2966, 2966, 2966 and 2964 flops, 8962 cycles, 248 s), ``reset-xsim`` passed with 24 control outputs known in all 16 samples (38 s), and both failing cases failed as they must. In the same run the sign-off command's rtl check proved 15,058 of 15,064 registers equal to the RTL and found no difference at the other six in 64 random runs, and gatesim passed all 24 runs on the synthesized and final netlists.
+
 Not covered
 -----------
 

@@ -116,3 +116,14 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      -
      -
      - second_pass.rst
+   * - F2
+     - b0422db, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 8 threads
+     - GDS, full sign-off run (both modes, extracted)
+     - -1.5
+     - -2.1
+     - -18.9 (shift FF), -11.4 (func FF)
+     - 0
+     - 0 router markers, 4 DRC markers (M4.W.3), LVS clean
+     - 99,301
+     - 13,690
+     - second_pass.rst
