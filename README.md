@@ -4,34 +4,37 @@ Gwadar-SWDP is the cut-through datapath of a 16-lane, four-port PCIe Gen5 switch
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run F1 (commit 9b81ac6), with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run P3 are doc/images/placement.png and density.png.
+The picture is the routed layout of run F2 (commit b0422db), with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run P3 are doc/images/placement.png and density.png.
 
 ## Status
 
-The design is not signed off. Run F1 (commit 9b81ac6, the RTL freeze) built the full design from a clean checkout to a routed database and GDS with `make gds`, and the full sign-off run in both modes (`signoff run`, configuration of commit 42b54f4) ended `SIGNOFF FAIL gwadar_swdp (not signed off): 23 passed; failed: rtl, ir, slack, electrical, record`. DRC, LVS, routing, placement, grid, macros, crossings, equiv, gatesim, power, clocks, sdc, constrained, exceptions, bench, coverage and mutants pass. Setup is met in both modes at every corner (4.7 ps at SS in `func`). Hold misses by up to 25 ps in `shift` and 2.2 ps in `func`, the static drop is 3.3% against 2%, 13 pins miss the slew limit on the test-mode select nets, three scan inputs have no port buffer, and the rtl check fails with its cause not found. Each miss stands in `signoff/pending` and under Open items. The run was made from the clone's own folder, where `../shared/lock` does not exist, so its lock check was not applicable. The lock check passes in the project's own checkout. The own checks ran on the same database: scan shift, the reset run and their failing cases pass as they must, and the trunk report misses the gate window and the shift-mode skew (Open items).
+The design is not signed off. Run F2 is `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit b0422db: it rebuilt the design to a routed database and GDS, ran the full sign-off in both modes and the own checks, and wrote `runs/signoff.csv`. Sign-off ended `SIGNOFF FAIL gwadar_swdp (not signed off): 24 passed; failed: ir, drc, slack, electrical, record`. Of these, ir, electrical and record failed only on pending rows that F2 had cleared (drop 1.87% against 2%, no slew or port-buffer miss, figures recorded), and those rows are gone. The misses that stand are in `signoff/pending` and under Open items: setup by 1.5 ps on two transmit-register endpoints, hold by up to 11.4 ps in `func` at FF and 18.9 ps in `shift` at FF, and four DRC markers of the trunk's double-width rule on M4. lock, rtl, equiv, gatesim, crossings, routing, lvs, placement, grid, macros, power, clocks, sdc, constrained, exceptions, bench, coverage and mutants pass. The own checks ran on the same database: scan shift, the reset run, SLVT share and gated share pass, each failing case fails as it must, and the trunk report misses the gate window (Open items).
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, F1 run (42b54f4) |
+| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, F2 (b0422db) |
 | cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | same |
-| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 86.7%, 90% | function checks, 724a877 |
-| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F1 run |
-| setup and hold in `func` and `shift`, SS and FF, extracted parasitics | setup +4.7 ps (`func` SS); hold -2.2 ps (`func` FF), **-25.0 ps (`shift` FF)** | sign-off slack check, F1 |
-| port registers near their clock's mean (the command's rule) | pass, port skew 46 ps | sign-off clocks check, F1 |
-| routing on M1 to M7, no router marker, DRC, LVS | pass, 561,600 um, nothing above M7, 0 DRC markers | sign-off routing, drc and lvs checks, F1 |
-| static IR drop at most 2% per rail, 3 mW per SRAM | **3.31% VDD, 3.18% VSS** at 113.5 mW | sign-off ir check, F1 |
-| slew and capacitance limits, a buffer at every port | **13 pins over the slew limit, 3 scan inputs unbuffered** | sign-off electrical check, F1 |
-| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | **122.0 to 122.9 ps** at SS, within 0.9 ps | F1, trunk report on the routed database with sign-off's SS parasitics |
-| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 316.7 / 56.7 ps, receive clocks at most 205.2 / 54.3 ps at SS | same report |
-| the same for `scan_clk` in `shift` | 327.4 ps, **91.4 ps skew** at SS | same report |
-| at least 80% of `clk_core` flops behind a regional gate | 89.6% of 11,882 | F1, global-route netlist |
-| SLVT at most 35% of cells | 8.3% of 97,123 cells | F1, global route |
-| scan shift through every chain, no control output unknown after reset | pass, pass | F1, final netlist |
-| outline 1.4:1 at 52% starting utilization | 200.83 x 142.83 um, 52.1%; 55.5% after routing | F1 |
-| about 46,000 cells (an estimate) | 97,123 placed after routing, 90,968 synthesized | F1 |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 86.7%, 90% | sign-off mutants check, F2 |
+| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F2 |
+| setup and hold in `func` and `shift`, SS and FF, extracted parasitics | **setup -1.5 ps** (`func` SS, 2 endpoints); **hold -11.4 ps** (`func` FF), **-18.9 ps** (`shift` FF) | sign-off slack check, F2 |
+| port registers near their clock's mean (the command's rule) | pass, port skew 46 ps | sign-off clocks check, F2 |
+| routing on M1 to M7, no router marker, DRC, LVS | 568,753 um, nothing above M7, 0 router markers, LVS clean; **4 DRC markers** (M4.W.3, trunk) | sign-off routing, drc and lvs checks, F2 |
+| static IR drop at most 2% per rail, 3 mW per SRAM | 1.87% VDD, 1.40% VSS at 113.8 mW | sign-off ir check, F2 |
+| slew and capacitance limits, a buffer at every port | pass | sign-off electrical check, F2 |
+| netlist equal to the RTL | pass (6 of 46,816 points on random cycles) | sign-off rtl check, F2 |
+| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | **123.8 to 124.0 ps** at SS, within 0.2 ps | F2, trunk report with sign-off's parasitics |
+| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 330.5 / 79.3 ps, receive clocks at most 229.5 / 51.5 ps at SS | same report |
+| the same for `scan_clk` in `shift` | 341.9 ps, **114.6 ps skew** at SS | same report |
+| at least 80% of `clk_core` flops behind a regional gate | 89.6% | F2, final database |
+| SLVT at most 35% of cells | 8.2% of 99,301 cells | F2, final database |
+| scan shift through every chain, no control output unknown after reset | pass (14,938 flops, 8 chains), pass | F2, final netlist |
+| outline 1.4:1 at 52% starting utilization | 201.20 x 143.10 um core, 52% after floorplan; 55.8% after routing | F2 |
+| about 46,000 cells (an estimate) | 99,301 placed after routing, 91,659 synthesized | F2 |
 | protocol models finish without error in five minutes | 105 s and 92 s, no error | runs/model_checking.rst |
 
 The cell count is twice the estimate. The first synthesis showed 15,500 flip-flops. The plan's estimate counted about 5,700 core flip-flops and left out the holding entries and the receive side, and most of the difference is in the 4-beat holding entries, the header slots and the skid buffers that the specification needs (runs/first_synthesis.rst). `DESC_ENTRIES` is therefore 7, the smallest count that keeps full rate at 64-byte payloads. The locked size setting is 92,000 cells.
+
+The ir check draws about 8.4 mW for each SRAM, its Liberty's 5.4 mW and the locked 3 mW added to it, where the requirement assumes 3 mW. The check is therefore stricter than the requirement (runs/second_pass.rst).
 
 Flat timing across a hierarchy does not apply: the design is one flat level.
 
@@ -47,17 +50,14 @@ Changes after the freeze:
 
 ## Open items
 
-Every miss of F1's sign-off run stands in `signoff/pending`, a row each with its figure:
+Every miss of F2's sign-off run stands in `signoff/pending`, a row each with its figure. None has had an ECO on the routed database yet, and that ECO stage is the next work:
 
-- `electrical:slew/*`: `test_mode` and its select inverter reach the five clock muxes unbuffered (0.600 ns against 0.32), because repair skips a net that the flow's constraints hold constant.
-- `electrical:port_buffers`: `scan_in[1]`, `scan_in[4]` and `scan_in[6]` meet their first SI pin with no buffer, because the chains are stitched after the port buffers.
-- `slack:hold/func/FF`: -2.2 ps on 5 scan SI pins. The routed database has had no hold repair on extracted parasitics, and the ECO stage for it is not written yet.
-- `slack:hold/shift/*`: up to -25.0 ps on 61 endpoints, mostly the receive-to-core Gray pointers, which share `scan_clk` in shift mode. The flow repairs hold in the functional mode only.
-- `ir:drop/*`: 3.31% and 3.18%, worst beside the west SRAM columns. The M8 and M9 straps at 21.6 um, fed over their M9 block pins, are too sparse.
-- `rtl:registers`: 1,648 registers' next states differ from the RTL while equiv and every gatesim run pass. The cause is not found (runs/routing.rst).
-- `record`: the run was made without `--record`, so `runs/signoff.csv` is not written yet.
+- `slack:setup/func/SS`: -1.5 ps on two transmit-register endpoints from `tx3_ready`, through a 179 ps wire on an 89-load net. The flow ended at 0.0 ps on global-route parasitics.
+- `slack:hold/func/FF`: -11.4 ps on 67 endpoints, worst at the SRAM write-data pins of port 1. The SRAM's view is typical only, so these figures are estimates.
+- `slack:hold/shift/*`: -5.9 ps at TT and -18.9 ps at FF on up to 163 endpoints, worst from the slot headers into the ingress capture registers. The flow's shift-mode session repairs before the functional repairs, and no shift-mode check follows those.
+- `drc:rule/M4.W.3`: four markers on the clock trunk on M4, where the trunk's double-width rule gives a vertical wire of twice the minimum width. The rule must apply on M6 and M7 only, with the trunk kept there.
 
-Our own trunk report, on the routed database with sign-off's SS parasitics, misses two targets. The five gates see the clock at 122.0 to 122.9 ps against the 130 ps floor, because the routed trunk on M6 is faster than the placement estimate (133 ps) that set its stages. The `scan_clk` skew in shift mode is 91.4 ps against 80 (88.3 ps already on the global route). The trunk report's own extraction read the gates at 92.5 ps, far below sign-off's parasitics, so the figures above use sign-off's SPEF (`TRUNK_SPEF`). The report's FF and shift-mode FF sessions on sign-off's SPEF were not run.
+Our own trunk report, on the routed database with sign-off's parasitics, misses the gate window: the five gates see the clock at 123.8 to 124.0 ps at SS against the 130 ps floor. A trial with a fourth trunk stage on F2's placement moved the gates 11 ps later (runs/second_pass.rst). In shift mode the `scan_clk` skew is 114.6 ps at SS against 80 (F1: 91.4 ps), with insertion 227.3 to 341.9 ps: the receive feeds of ports 0 and 1 stayed 16 ps short of their targets, because one pad is 35 ps.
 
 ## Layout of the repository
 
