@@ -244,7 +244,7 @@ No other signal crosses. Nothing sits between synchronizer stages, and each Gray
 Clock trunk and gating
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``clk_core`` enters on the north edge above the crossbar, passes ``swdp_clock_mux`` and runs as a trunk of four placed buffers on M7, at double width and spacing, to a hub north of the keep-out. The double-width rule is defined on M6 and M7 only, and every clock net above the leaves is routed on M6 and M7, because a double-width vertical wire on M4 breaks the kit's rule against even width multiples. The five ICGs stand together at the hub, so their clock pins see the clock 130 to 160 ps after the ``clk_core`` pin and within 20 ps of each other. Each gated branch gets its own tree, and so does the ungated branch, which serves the configuration unit, the synchronizers, the credit-return registers and the enable registers. The ungated branch taps the trunk one stage before the hub.
+``clk_core`` enters on the north edge above the crossbar, passes ``swdp_clock_mux`` and runs as a trunk of four placed buffers on M7, at the minimum width and double spacing, to a hub north of the keep-out. The rule is defined on M6 and M7 only, and every clock net above the leaves is routed on M6 and M7. The trunk is not drawn at double width, because the kit's width table on these layers allows only 32, 160, 288, 416 and 544 nm, and every short double-width jog breaks the rule against even width multiples. The five ICGs stand together at the hub, so their clock pins see the clock 130 to 160 ps after the ``clk_core`` pin and within 20 ps of each other. Each gated branch gets its own tree, and so does the ungated branch, which serves the configuration unit, the synchronizers, the credit-return registers and the enable registers. The ungated branch taps the trunk one stage before the hub.
 
 The tree builder balances each tree on its own. The six core trees are then brought to one window by buffers at their roots: a tree whose middle arrival is early is delayed until its middle meets the latest tree's middle, and never past the latest sink of all. Each SRAM clock pin gets a buffer of its own beside the pin, fed from the same net as the nearest leaf buffer of its tree, so that the pin sees as many stages as the registers around it. The read clocks hang on their port region's gated tree and the write clocks on the receive tree.
 

@@ -139,13 +139,13 @@ foreach gate $gates {
 }
 
 # NON-DEFAULT RULE
-# Double width and spacing on M6 and M7 only, where the trunk runs. Every clock net above the leaves
-# is routed on M6 and M7 (set_routing_layers -clock). A double-width vertical wire on M4 breaks the
-# kit's rule against even width multiples (M4.W.3, four markers in F2, where the rule applied on every
-# layer and the router took part of the trunk down to M4).
-create_ndr -name clock_trunk_2w2s -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Double spacing at the minimum width, on M6 and M7 only, where the trunk runs. Every clock net above
+# the leaves is routed on M6 and M7 (set_routing_layers -clock). The kit's width table allows 32, 160,
+# 288, 416 and 544 nm on these layers, and a double-width wire broke the rule against even width
+# multiples on every short jog (M4.W.3 in F2, M6.W.3 in F3).
+create_ndr -name clock_trunk_1w2s -spacing {M6:M7 *2}
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk_2w2s -net [$net getName]
+  assign_ndr -ndr clock_trunk_1w2s -net [$net getName]
 }
 
 set gated_nets [lmap gate $gates {[$gate findITerm GCLK] getNet}]
