@@ -18,8 +18,8 @@ Views
    * - abstract
      - ``gwadar_swdp.lef``
      - yes
-   * - timing model at SS and FF
-     - ``gwadar_swdp_SS.lib``, ``gwadar_swdp_FF.lib``
+   * - timing models at SS and FF, for maximum and minimum delays
+     - ``gwadar_swdp_SS.lib``, ``gwadar_swdp_SS_early.lib``, ``gwadar_swdp_FF.lib``, ``gwadar_swdp_FF_early.lib``
      - yes
    * - netlist without supply pins, taps, fill or decaps
      - ``gwadar_swdp.v``
@@ -55,32 +55,17 @@ On the database of run F2 (``make signoff`` on commit b0422db), the extraction w
 Timing model
 ------------
 
-Each model is written in a session with one corner loaded, from the functional constraints without ``set_driving_cell``, because ``write_timing_model`` counts an input's driving cell into every arc from it, the clock ports' too. While it works, ``write_timing_model`` sets the derates and the output loads aside. Each output gets one clock-to-output table, built from the late arrival at no load and extended over load by the output driver's own table.
+Each corner has two models: ``gwadar_swdp_SS.lib`` and ``gwadar_swdp_FF.lib`` for maximum delays, and ``gwadar_swdp_SS_early.lib`` and ``gwadar_swdp_FF_early.lib`` for minimum delays (for example ``read_liberty -corner slow -max`` and ``-min``). The two models of a corner differ only in their clock-to-output tables.
 
-``make model-check`` holds the model to flat timing of the same database, extraction and corner. For every port of each group it compares the setup and hold of inputs and the late and early clock-to-output of outputs at the constraints' load of 10 fF, with the derates and the clock uncertainty left out as they are in the model. The limit is 2 ps. ``make model-check-bad`` shows the check failing on the SS model with the setup of ``tx2_ready`` moved by 5 ps.
+The models start from ``write_timing_model``, in a session with one corner loaded and the functional constraints without ``set_driving_cell``, because ``write_timing_model`` counts an input's driving cell into every arc from it, the clock ports' too. It sets the derates and the output loads aside while it works. Its setup and hold arcs are kept. Its clock-to-output tables are not, for two reasons:
 
-Results on F2's database, the worst difference over all ports of the groups in each row:
+- Each table is indexed by the load beyond the port, but every entry has the output driver's delay into the port's own wire subtracted, so a driver far from its pin comes out early. ``rx1_ready`` is driven through about 9 fF of wire, and its late clock-to-output read 325.6 ps in the model against 355.6 ps in flat timing at SS and 10 fF on run F3.
+- The table holds the late arrival only, which is up to 35 ps later than the early one at the same corner (``tx1_valid``, F3, SS). Read as a minimum delay, it would hide hold misses at the top.
 
-.. list-table::
-   :header-rows: 1
+The clock-to-output tables are therefore measured on the flat design (``flow/handoff_outputs.tcl``): at each load of the table's axis, 1.44 to 92.16 fF, in a session of its own, the late and the early arrival from the clock's ideal edge, without derates or uncertainty. A session of its own is needed because the timer keeps a port's reduced parasitics from the first load it timed when ``set_load`` changes later. ``scripts/model_tables.py`` writes the measured values into the late and the early model. The output slew tables are the driver's own, as ``write_timing_model`` builds them, and are not checked.
 
-   * - Port groups
-     - Figure
-     - SS
-     - FF
-   * - ``rxP`` stream in, ``txP_ready`` and ``fcP`` in
-     - setup, hold
-     - under 0.01 ps
-     - under 0.01 ps
-   * - ``rxP_ready``, ``rxP_np_release``, ``txP`` stream out
-     - late clock-to-output
-     - **31.9 ps** (``rx1_ready``)
-     - **19.4 ps** (``rx1_ready``)
-   * - same
-     - early clock-to-output
-     - **32.9 ps** (``tx1_valid``)
-     - **19.2 ps** (``tx1_data[89]``)
+``make model-check`` holds each model to flat timing of the same database, extraction and corner. For every port of each group it compares the setup and hold of inputs, and the clock-to-output of outputs that the model stands for (late or early), at the constraints' load of 10 fF, which lies between two points of the tables. The derates and the clock uncertainty are left out, as they are in the model. The limit is 2 ps. ``make model-check-bad`` shows the check failing on the late SS model with the setup of ``tx2_ready`` moved by 5 ps, and on the late SS model read as the early one.
 
-The check fails on every output group at both corners. The model is short on the late clock-to-output because the port nets are long and the model's table reads the external load as the output buffer's whole load. ``rx1_ready`` is driven through 9.7 fF of wire, which the table leaves out of the buffer's load once the top attaches one (flat 357.4 ps, model 325.6 ps at SS). The model is long on the early clock-to-output because its one table is the late arrival. At ``tx0_valid`` the clock reaches the launching register at 301.9 ps on the early path and 321.7 ps on the late one, without derates. Until the output buffers are placed at their pins, the top must time the block's outputs with the flat netlist and SPEF, or keep these differences as margin on the model.
+On F3's database, all 96 group figures passed: setup and hold within 0.01 ps, and clock-to-output within 0.30 ps at SS and 0.29 ps at FF (``tx1_data[94]``), the error of the tables' interpolation between 5.76 and 11.52 fF. The clock-to-output measured this way is only as good as the timer's delay calculation on the extracted port nets, and no model was read by a second timer.
 
-With the derates of our constraints, flat timing lies up to 34.1 ps (setup) and 22.6 ps (hold) from the model's input figures at SS, and 21.6 ps and 13.8 ps at FF. The model carries no derate on its setup and hold arcs, so the top must keep that margin as well.
+With the derates of our constraints, flat timing lies up to 34.3 ps (setup) and 25.3 ps (hold) from the model's input figures at SS, and 21.3 ps and 15.1 ps at FF (F3). The models carry no derate, so the top must keep that margin.

@@ -12,7 +12,6 @@ read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_MODEL_SDC)
 
 # TIMING MODEL
-# write_timing_model sets the derates and output loads aside, and builds one clock-to-output table
-# for each output from the late arrival. The margins that the top must keep for both are in the
-# integration note.
-write_timing_model -library_name gwadar_swdp_$corner -cell_name gwadar_swdp $handoff/gwadar_swdp_$corner.lib
+# write_timing_model sets the derates and output loads aside. Its input checks are kept as written, and
+# its clock-to-output tables are replaced by flat timing (flow/handoff_outputs.tcl).
+write_timing_model -library_name gwadar_swdp_$corner -cell_name gwadar_swdp $::env(HANDOFF_MODEL_RAW)

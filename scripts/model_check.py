@@ -90,7 +90,7 @@ def interpolate(axis, values, load):
     return values[at - 1] + (values[at] - values[at - 1]) * (load - low) / (high - low)
 
 
-def model_figures(library, load):
+def model_figures(library, load, arrival):
     """Setup, hold and clock-to-output of every pin, keyed by pin, clock, check and edge."""
     if library.attributes.get("time_unit") != "1ps" or library.attributes.get("capacitive_load_unit") != ["1", "fF"]:
         raise ValueError("the model's units are not ps and fF")
@@ -128,9 +128,7 @@ def model_figures(library, load):
                     axis = numbers(table.attributes["index_1"])
                     values = numbers(table.attributes["values"])
                     delay = interpolate(axis, values, load) if len(axis) > 1 else values[0]
-                    # One table stands for the early and the late clock-to-output alike.
-                    figures[(name, clock, "output_late", edge)] = delay
-                    figures[(name, clock, "output_early", edge)] = delay
+                    figures[(name, clock, f"output_{arrival}", edge)] = delay
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 continue
             else:
@@ -161,13 +159,18 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--lib", required=True)
     parser.add_argument("--flat", required=True)
+    parser.add_argument("--arrival", required=True, choices=["late", "early"],
+                        help="the clock-to-output arrival that the model's tables stand for")
     arguments = parser.parse_args()
+    other = "output_early" if arguments.arrival == "late" else "output_late"
+    name = f"{arguments.corner} {arguments.arrival}"
 
     try:
         load, rows = read_flat(arguments.flat)
-        model = model_figures(parse_liberty(arguments.lib), load)
+        rows = [row for row in rows if row[3] != other]
+        model = model_figures(parse_liberty(arguments.lib), load, arguments.arrival)
     except (OSError, ValueError, KeyError) as error:
-        print(f"FAIL model check {arguments.corner}: {error}")
+        print(f"FAIL model check {name}: {error}")
         return 1
 
     # COMPARISON
@@ -203,7 +206,7 @@ def main():
 
     failures = 0
     if not rows:
-        print(f"FAIL model check {arguments.corner}: no flat figures")
+        print(f"FAIL model check {name}: no flat figures")
         failures += 1
     for (group, check) in sorted(ports):
         count = len(ports[(group, check)])
@@ -216,7 +219,7 @@ def main():
             failures += 1
         else:
             verdict = "PASS"
-        text = f"{verdict} {group} {check} {arguments.corner}: {count} ports"
+        text = f"{verdict} {group} {check} {name}: {count} ports"
         if at is not None:
             port, edge, model_value, flat_value = at
             text += (f", model within {difference:.2f} ps of flat timing, at most {TOLERANCE_PS:g}"
@@ -227,8 +230,8 @@ def main():
             text += f"; {len(found) - 5} more"
         print(text)
         if ocv[(group, check)]:
-            print(f"INFO {group} {check} {arguments.corner}: up to {ocv[(group, check)]:.2f} ps from flat timing with the derates")
-    print(f"{'FAIL' if failures else 'PASS'} model check {arguments.corner}, load {load:g} fF: "
+            print(f"INFO {group} {check} {name}: up to {ocv[(group, check)]:.2f} ps from flat timing with the derates")
+    print(f"{'FAIL' if failures else 'PASS'} model check {name}, load {load:g} fF: "
           f"{failures} of {len(ports)} group figures failed")
     return 1 if failures else 0
 

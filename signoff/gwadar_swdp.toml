@@ -121,8 +121,16 @@ committed = "handoff/gwadar_swdp_SS.lib"
 built = "build/handoff/gwadar_swdp_SS.lib"
 
 [[rebuilt]]
+committed = "handoff/gwadar_swdp_SS_early.lib"
+built = "build/handoff/gwadar_swdp_SS_early.lib"
+
+[[rebuilt]]
 committed = "handoff/gwadar_swdp_FF.lib"
 built = "build/handoff/gwadar_swdp_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/gwadar_swdp_FF_early.lib"
+built = "build/handoff/gwadar_swdp_FF_early.lib"
 
 [[rebuilt]]
 committed = "handoff/gwadar_swdp_func.sdc"
