@@ -1,45 +1,225 @@
 Gwadar-SWDP integration
 =======================
 
-The block is handed to chip integration as one flat macro, ``gwadar_swdp``. Every view comes from one routed database and one extraction. ``make handoff`` writes them to ``build/handoff``, and the views that an integrator reads as text are committed in ``handoff/`` with a manifest. The manifest names the run, the database with its checksum and the extraction, and gives a checksum for each view, so ``sha256sum -c MANIFEST`` in either folder checks the views that are present.
+The block is handed to chip integration as one flat macro, ``gwadar_swdp``. Every view comes from one routed database and one extraction. ``make handoff`` writes them to ``build/handoff``, and the views that an integrator reads as text are committed in ``handoff/`` with a manifest. The manifest names the run, the database with its checksum and the extraction, and gives a checksum for each view, so ``sha256sum -c MANIFEST`` in either folder checks the views that are present. The figures in this note come from run F3, the database of the committed views, unless another run is named.
 
 Views
 -----
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - Committed
-   * - layout
-     - ``gwadar_swdp.gds``
-     - no
-   * - abstract
-     - ``gwadar_swdp.lef``
-     - yes
-   * - timing models at SS and FF, for maximum and minimum delays
-     - ``gwadar_swdp_SS.lib``, ``gwadar_swdp_SS_early.lib``, ``gwadar_swdp_FF.lib``, ``gwadar_swdp_FF_early.lib``
-     - yes
-   * - netlist without supply pins, taps, fill or decaps
-     - ``gwadar_swdp.v``
-     - no
-   * - parasitics, one file for both corners
-     - ``gwadar_swdp.spef``
-     - no
-   * - constraints of the ``func`` and ``shift`` modes
-     - ``gwadar_swdp_func.sdc``, ``gwadar_swdp_shift.sdc``
-     - yes
-   * - clock trunk report
-     - ``gwadar_swdp_trunk.txt``
-     - yes
-   * - checksums
-     - ``MANIFEST``
-     - yes
+=================================================  ==========================================================  =========
+View                                               File                                                        Committed
+=================================================  ==========================================================  =========
+layout                                             ``gwadar_swdp.gds``                                         no
+abstract                                           ``gwadar_swdp.lef``                                         yes
+timing models at SS and FF, for maximum delays     ``gwadar_swdp_SS.lib``, ``gwadar_swdp_FF.lib``              yes
+timing models at SS and FF, for minimum delays     ``gwadar_swdp_SS_early.lib``, ``gwadar_swdp_FF_early.lib``  not yet
+netlist without supply pins, taps, fill or decaps  ``gwadar_swdp.v``                                           no
+parasitics, one file for both corners              ``gwadar_swdp.spef``                                        no
+constraints of the ``func`` and ``shift`` modes    ``gwadar_swdp_func.sdc``, ``gwadar_swdp_shift.sdc``         yes
+clock trunk report                                 ``gwadar_swdp_trunk.txt``                                   yes
+checksums                                          ``MANIFEST``                                                yes
+=================================================  ==========================================================  =========
 
 The constraints are our mode constraints read back and written as plain SDC. Each input and output delay keeps the reference register that sign-off's SDC procedures chose by routed clock arrival, so any timer reads the file without those procedures.
 
 The trunk report gives the arrival at each regional gate, insertion and skew of every domain with its SRAM clock pins, every SRAM clock pin with its domain, the port registers and the launch skew of each Gray bus, at SS and FF, each figure beside its target with its verdict.
+
+Pins
+----
+
+The block is 203.364 x 145.26 um. Signal pins are 24 nm wide and reach 192 nm into the block, on M4 at the west and east edges and on M5 at the north edge. The south edge has no pins. Positions below are pin centres in um along the edge, measured from the die's south-west corner, as the abstract gives them. Bus bits run from bit 0 at the south or west end of a group.
+
+West edge, M4, receive side of each port:
+
+====  =========================  ==================  =======  ====================  ====================================
+Port  valid, start, end, abort   ``rxP_data[63:0]``  rx_clkP  ``rxP_data[127:64]``  ``rxP_ready``, ``rxP_np_release``
+====  =========================  ==================  =======  ====================  ====================================
+0     1.356 to 2.124             2.412 to 18.972     19.212   19.500 to 36.060      36.348 to 36.588
+1     37.116 to 37.884           38.172 to 54.732    55.020   55.260 to 71.820      72.108 to 72.348
+2     72.876 to 73.692           73.932 to 90.540    90.780   91.068 to 107.628     107.868 to 108.156
+3     108.684 to 109.452         109.740 to 126.300  126.540  126.828 to 143.388    143.676 to 143.916
+====  =========================  ==================  =======  ====================  ====================================
+
+East edge, M4, transmit stream and credit returns of each port. The credit pins run ``fcP_valid``, ``fcP_init``, ``fcP_type``, ``fcP_hdr`` and ``fcP_data`` from south to north.
+
+====  =========================  ===================  =============  ====================
+Port  valid, start, end, abort   ``txP_data[127:0]``  ``txP_ready``  ``fcP`` (32 pins)
+====  =========================  ===================  =============  ====================
+0     1.308 to 1.932             2.172 to 29.532      29.724         29.964 to 36.636
+1     37.068 to 37.740           37.932 to 65.292     65.532         65.724 to 72.396
+2     72.828 to 73.500           73.692 to 101.100    101.292        101.532 to 108.204
+3     108.636 to 109.260         109.500 to 136.860   137.052        137.292 to 143.964
+====  =========================  ===================  =============  ====================
+
+North edge, M5, positions from the west. ``clk_core`` stands over the clock hub north of the keep-out.
+
+======  ==========================================================  ==================
+Group   Pins                                                        Position (um)
+======  ==========================================================  ==================
+clocks  ``clk_core``, ``scan_clk``                                  81.564, 80.556
+resets  ``rst_core_n``                                              79.548
+resets  ``rst_rx0_n``, ``rst_rx1_n``, ``rst_rx2_n``, ``rst_rx3_n``  77.580, 78.540, 84.540, 85.548
+scan    ``scan_in[7:0]``                                            69.564 to 76.572
+scan    ``scan_out[7:0]``                                           86.556 to 93.564
+test    ``scan_en``, ``test_mode``                                  83.580, 82.572
+======  ==========================================================  ==================
+
+Clock insertion
+---------------
+
+The top balances each clock against the mean arrival over the block's registers, which is also where the port budgets are measured from. The trunk report gives each arrival in ps from the clock's pin, as the mean of the early and the late derated arrival on the views' extraction. Earliest and latest include the SRAM clock pins, and the mean counts registers only.
+
+==========  =====  ===========  =========  =======  ===========  =========  =======
+Clock       Mode   SS earliest  SS latest  SS mean  FF earliest  FF latest  FF mean
+==========  =====  ===========  =========  =======  ===========  =========  =======
+clk_core    func   296.4        332.0      314.7    180.2        221.3      197.8
+rx_clk0     func   147.6        166.0      152.7    86.6         101.8      91.3
+rx_clk1     func   165.3        189.3      170.3    96.3         116.9      101.5
+rx_clk2     func   146.5        158.8      150.2    86.3         95.8       90.2
+rx_clk3     func   154.1        170.9      160.0    90.7         105.4      96.4
+scan_clk    shift  304.6        343.4      323.7    172.8        226.5      198.6
+==========  =====  ===========  =========  =======  ===========  =========  =======
+
+The trunk report has no mean for ``scan_clk``. The two ``scan_clk`` means are sign-off's figures ``clock_arrival_scan_clk_shift_SS_ns`` and ``_FF_ns`` in F3's ``report.json``, whose functional figures agree with the trunk report within 0.05 ps.
+
+The five regional gates see ``clk_core`` 141.4 to 141.5 ps after its pin at SS and 79.2 to 79.4 ps at FF. Gate arrivals are reported in the functional mode only. In shift mode ``scan_clk`` reaches the core clock mux 10.9 ps (SS) and 5.6 ps (FF) after its pin, and the four receive muxes 143.0 to 171.1 ps (SS) and 81.2 to 97.1 ps (FF), because each receive feed is padded to align its tree with the core trees. The report's verdict is PASS, with none of its 93 items outside the specification's targets.
+
+Port budgets
+------------
+
+Each input and output delay counts from the clock's arrival at a reference register, the register that stays closest to the clock's mean arrival at each corner. The mean arrivals are those above, and the hand-off SDCs name the reference registers. A top that clocks its port registers at the block's mean arrival therefore has the whole input delay from its register's clock pin to the block's pin, and the whole output delay from the block's pin to its capturing register, setup included. Minimum delays are 0. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs are loaded with 10 fF.
+
+==========================================================  ========  =====  ======  ======================
+Pins (P = 0 to 3)                                           Clock     Input  Output  Shift, on ``scan_clk``
+==========================================================  ========  =====  ======  ======================
+``rxP_valid``, ``_data``, ``_start``, ``_end``, ``_abort``  rx_clkP   400            2000 in
+``rxP_ready``, ``rxP_np_release``                           rx_clkP          450     2000 out
+``txP_valid``, ``_data``, ``_start``, ``_end``, ``_abort``  clk_core         450     2000 out
+``txP_ready``, ``fcP_*``                                    clk_core  500            2000 in
+``scan_in[P]``, ``scan_out[P]``                             rx_clkP   400    450     2000 in and out
+``scan_in[P+4]``, ``scan_out[P+4]``                         clk_core  500    450     2000 in and out
+==========================================================  ========  =====  ======  ======================
+
+Delays are in ps. The scan pins keep the stream budgets in the functional mode, because the chain ends stay connected there. The reset inputs have no budget of this kind (see Resets).
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each enters a domain through a ``swdp_reset_sync``, two flops on the domain's clock with no asynchronous set or clear, so assertion and release both take two edges of that clock. The synchronizers take the clock after its clock mux, so in shift mode they run on ``scan_clk``. In both modes each input is bounded to its first stages by a maximum delay of 1000 ps without clock latency, and has no hold check.
+
+==============  ================================================  ==========================================  ======================================
+Input           Synchronizers                                     Acts on                                     Held low for at least
+==============  ================================================  ==========================================  ======================================
+``rst_core_n``  ``u_core_reset_sync`` on clk_core, and            every unit, the four receive sides          8 cycles of each clock, with all
+                ``g_port[P].u_rx_core_reset_sync`` on rx_clkP     included                                    clocks running
+``rst_rxP_n``   ``g_port[P].u_rx_reset_sync`` on rx_clkP          port P's receive front end, which it        8 rx_clkP cycles, with rx_clkP running
+                                                                  flushes
+==============  ================================================  ==========================================  ======================================
+
+- A core reset alone returns the block to its reset state. Credits are zero until the next InitFC, which the block takes from the fourth ``clk_core`` edge after ``rst_core_n`` rises. Windows and bus ranges become empty, and the TLPs inside are lost. A TLP on a transmit stream is cut off without ``txP_end``, and the link layer must drop it.
+- A receive reset alone flushes port P's receive side. ``rxP_ready`` falls, the beat already taken is still written, and a partly received TLP is ended as aborted at its extent. Pointers, slots and the release count are kept, so TLPs already received are forwarded and no non-posted release is lost or repeated. The core side sees only a TLP that ends aborted. The link layer keeps its count of unreleased non-posted TLPs through this reset.
+- ``rxP_ready`` and ``txP_valid`` are low from the third edge of their clock after the reset input falls until at least the third edge after it rises. No beat is taken while the logic behind a port is in reset.
+
+Supply pins and IR drop
+-----------------------
+
+The supply pins are the straps of the M8 and M9 mesh (``flow/pdn.tcl``). The straps are 1.6 um wide, VDD and VSS alternate with centres 3.2 um apart, and each net repeats every 10.8 um.
+
+====  =====  ======  =============================  ================
+Net   Layer  Straps  Extent (um)                    Centres (um)
+====  =====  ======  =============================  ================
+VDD   M9     18      vertical, y 1.071 to 144.189   x 8.28 to 191.88
+VSS   M9     19      vertical, y 1.071 to 144.189   x 5.08 to 199.48
+VDD   M8     13      horizontal, x 1.08 to 202.284  y 8.28 to 137.88
+VSS   M8     13      horizontal, x 1.08 to 202.284  y 5.08 to 134.68
+====  =====  ======  =============================  ================
+
+Sign-off's static analysis of F3 ran at 113.7 mW, the power of the sustained workload at TT, and took the M9 straps as ideal sources. The M8 straps were not used as sources, so the figures hold for a top that feeds all M9 straps. Percentages are of 0.70 V.
+
+====  ===============  ========================================================  =====  ================
+Rail  Drop             Worst point                                               Limit  Left for the top
+====  ===============  ========================================================  =====  ================
+VDD   1.89% (13.2 mV)  ``clkbuf_3_2_0_g_port[2].u_egress.clock`` (57.51, 97.47)  2%     0.11% (0.8 mV)
+VSS   1.39% (9.75 mV)  ``clkbuf_3_2_0_g_port[2].u_egress.clock`` (57.51, 97.74)  2%     0.61% (4.25 mV)
+====  ===============  ========================================================  =====  ================
+
+The drops of the block and of the top add. The specification sets 2% per rail and does not split it between the levels, so if that limit runs from the chip's supply to the cells, the top's grid may drop only what is left. On VDD that is 0.8 mV, so the split must be agreed before the top's grid is planned. The SRAMs' power is only what their typical Liberty view and the assumed 3 mW for each SRAM give, so sign-off marks power and IR drop as estimates.
+
+Keep-out
+--------
+
+The die's thermal and process monitor goes into a 14 x 14 um square inside the block, at x = 74.562 to 88.562 um and y = 44.165 to 58.165 um. Its centre lies 40% of the core width from the core's west edge and 35% of the core height from its south edge, with the core 1.08 um inside the die (``flow/floorplan.py``).
+
+- It is a hard placement blockage, and no cell of F3's final database overlaps it.
+- It is a routing obstruction on M1 to M5. The M1 and M2 rails and the M5 straps stop at its edge, and the rows are cut 0.54 um wider on each side, with endcap taps at the new row ends (``flow/floorplan.tcl``).
+- M6 to M9 are used over it. On F3's final database 67 signal nets cross it on M6 and M7 (three of them clock nets), and VDD and VSS straps cross it on M6, M7, M8 and M9.
+
+The abstract does not show the keep-out, because its obstruction covers the whole block on M1 to M9. The top must place the monitor by the coordinates above and keep it to M1 to M5. The block reserves no routing channel to the square, and the specification does not say how the monitor is wired.
+
+Scan
+----
+
+Chain P runs from ``scan_in[P]`` to ``scan_out[P]``. Chains 0 to 3 hold the flops of ``rx_clk0`` to ``rx_clk3`` and chains 4 to 7 those of ``clk_core``, so no chain crosses a clock. The lengths come from F3's scan shift simulation (``make scan-shift`` on the final netlist), which shifted 8,962 cycles through all eight chains and passed. An inverting chain returns the complement of the bit shifted in.
+
+=====  ==========  =====  =============
+Chain  Clock       Flops  Parity
+=====  ==========  =====  =============
+0      rx_clk0     727    inverting
+1      rx_clk1     783    inverting
+2      rx_clk2     783    inverting
+3      rx_clk3     783    inverting
+4      clk_core    2966   non-inverting
+5      clk_core    2966   non-inverting
+6      clk_core    2966   non-inverting
+7      clk_core    2964   non-inverting
+total              14938
+=====  ==========  =====  =============
+
+We count 2,966 ``scan_clk`` cycles to load one pattern, the length of the longest chain, with the previous response unloaded at the same time. The simulation shows each ``scan_out`` following its ``scan_in`` by the chain's length in flops, so no stage is added. At 100 MHz one load takes 29.66 us. The capture cycles and any settling of ``scan_en`` come on top of that, as the tester's protocol sets them, because the block defines no capture mode.
+
+=======  =============  ===========  ================================================  ===========================
+Mode     ``test_mode``  ``scan_en``  Clocks                                            Constraints
+=======  =============  ===========  ================================================  ===========================
+func     0              0            clk_core, rx_clk0 to rx_clk3                      ``gwadar_swdp_func.sdc``
+shift    1              1            ``scan_clk`` at all flops and SRAM clock pins,    ``gwadar_swdp_shift.sdc``
+                                     all clock gates held open
+capture  1              0            not defined                                       none, capture is not timed
+=======  =============  ===========  ================================================  ===========================
+
+SRAM views
+----------
+
+The ``fakeregfile_128x64`` SRAMs have a Liberty view at the typical corner only, which the flow (``flow/corners.tcl``) and sign-off read at all corners. Both mode constraints, and so both hand-off SDCs, derate the SRAM's cell delays by 10% each way (0.90 early, 1.10 late), where the other cells get 5%. All figures through the SRAMs are therefore estimates:
+
+- setup and hold slack of the paths into and out of them, at all corners,
+- power and IR drop, which rest on the assumed SRAM power,
+- DRC and LVS, in which the SRAMs are empty cells taken as their LEF pins.
+
+The timing models carry no derate, so the SRAM margin is not in them.
+
+Reading and checking the views
+------------------------------
+
+``gwadar_swdp.lef``
+   Read after the kit's technology LEF. ``write_abstract_lef`` writes it from the final database, and ``rebuilt`` requires it to equal the one just built (F3: equal). In the GDS, sign-off's LVS found all 1,227 port labels on their pins. No top-level placer or router has read it.
+
+``gwadar_swdp_SS.lib``, ``_SS_early.lib``, ``_FF.lib``, ``_FF_early.lib``
+   SS is 0.63 V and 100 C, FF 0.77 V and 0 C. Read the late model of a corner with ``-max`` and the early one with ``-min``. ``model-check`` holds them to flat timing within 2 ps, and ``rebuilt`` to the built files within 1% (see Timing model). They contain no power data. The models in ``handoff/`` are still the two committed with F3's sign-off, which keep ``write_timing_model``'s clock-to-output tables, and F3's ``model-check`` found these up to 29.6 ps short as late figures (``rx1_ready``) and 34.8 ps long as early ones (``tx1_valid``) at SS. ``make handoff`` builds all four, and ``rebuilt`` fails on the two early models until ``make handoff-commit`` has copied them.
+
+``gwadar_swdp_func.sdc``, ``gwadar_swdp_shift.sdc``
+   Read with the block's netlist and SPEF for flat timing. The reference registers and the exceptions name cells and pins inside the block, so these files do not apply to the timing models. ``rebuilt`` requires each to equal the built one. The models are built and checked under the functional file without its ``set_driving_cell`` lines. Sign-off times the sources in ``constraints/``, not these files, and no timer has read the shift file back.
+
+``gwadar_swdp_trunk.txt``
+   Plain text, one table for each kind of figure, written from four sessions of ``scripts/trunk_report.tcl`` on the views' SPEF. ``rebuilt`` requires it to equal the built one, and ``make trunk-report-bad`` shows the script failing with the port 2 gate moved.
+
+``gwadar_swdp.gds``
+   Streamed from the final database, with the SRAMs as empty cells, because the kit has no layout for them. Sign-off's DRC on F3 checked 63 of the 315 windows and found four M6.W.3 markers on the trunk (``signoff/pending``). Its LVS traced metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. Only its checksum is in the manifest.
+
+``gwadar_swdp.v``
+   Verilog without supply pins, taps, fill or decaps, for timing and simulation with the kit's cell models and an SRAM model (``rtl/sim/fakeregfile_128x64.sv``, because the kit's model has other port names). On F3 it equals, apart from its first line, the netlists of the scan shift and four-state reset runs. Sign-off's equivalence and gate-level runs use netlists of their own.
+
+``gwadar_swdp.spef``
+   One file for SS and FF. ``make handoff-spef-check`` requires sign-off's SS and FF files to equal it, the date line aside. On F3 it equals sign-off's SS, TT and FF files in that way.
 
 How the views agree
 -------------------
