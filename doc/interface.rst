@@ -389,7 +389,7 @@ The configuration unit answers Type 0 configuration requests that arrive on port
      - RO
      - Unroutable TLPs of port 2 and port 3
 
-The core reset leaves every window and bus range empty: bases and the secondary bus reset to all ones, limits and the subordinate bus to zero. The counters reset to zero. ``VENDOR_ID`` and ``DEVICE_ID`` are parameters of the top, 16'h0000 by default, for chip integration to set. The block takes its bus number from the Bus field of every Type 0 configuration write that the configuration unit takes, before it makes the write's completion (captured bus number, reset to zero). Writes are applied whether or not the request is poisoned.
+The core reset leaves every window and bus range empty: bases and the secondary bus reset to all ones, limits and the subordinate bus to zero. The counters reset to zero. ``VENDOR_ID`` and ``DEVICE_ID`` are parameters of ``swdp_config``, 16'h0000 by default. The top does not pass them on, so the hardened block answers 16'h0000 for both, and other values need a new synthesis. The block takes its bus number from the Bus field of every Type 0 configuration write that the configuration unit takes, before it makes the write's completion (captured bus number, reset to zero). Writes are applied whether or not the request is poisoned.
 
 Completions
 ~~~~~~~~~~~
