@@ -3,23 +3,29 @@ set max_rounds $::env(ECO_ROUNDS)
 set start [clock seconds]
 file mkdir $work $::env(ECO_REPORTS)
 
-# One OpenROAD session. A failed or crashed session stops the stage.
-proc session {name script settings} {
+# One OpenROAD session. A failed or crashed session stops the stage, unless the caller takes the
+# failure, when the session returns 0.
+proc session {name script settings {may_fail 0}} {
   set log $::work/$name.log
   set begin [clock seconds]
   foreach {key value} $settings {
     set ::env($key) $value
   }
   set command [list $::env(OPENROAD) -exit -no_init -threads $::env(FLOW_THREADS) $script]
-  if {[catch {exec {*}$command > $log 2>@1} message]} {
-    puts "FAIL ECO session $name: $message"
-    puts [exec tail -20 $log]
-    exit 1
-  }
+  set failed [catch {exec {*}$command > $log 2>@1} message]
   foreach key [dict keys $settings] {
     unset ::env($key)
   }
+  if {$failed} {
+    puts "FAIL ECO session $name: $message"
+    puts [exec tail -20 $log]
+    if {$may_fail} {
+      return 0
+    }
+    exit 1
+  }
   puts [format "ECO %s took %d s (%s)" $name [expr {[clock seconds] - $begin}] $log]
+  return 1
 }
 
 proc read_status {file} {
@@ -95,9 +101,34 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
   if {$check_only} break
 
   # ROUTE THE CHANGES
-  set name round${round}_route
-  session $name flow/eco_route.tcl [list ECO_ROUND $round ECO_INPUT $database \
-    ECO_OUTPUT $work/$name.odb ECO_STATUS $work/$name.status]
+  # The router can stop on a pin without an access point (DRT-1231) on a cell that did not change,
+  # whose own wires block it. Those nets are then routed again, and the cells' other nets too if the
+  # same pin stops the router twice.
+  set released {}
+  for {set attempt 1} {1} {incr attempt} {
+    set name round${round}_route
+    if {$attempt > 1} {
+      append name _$attempt
+    }
+    if {[session $name flow/eco_route.tcl [list ECO_ROUND $round ECO_INPUT $database \
+        ECO_OUTPUT $work/$name.odb ECO_STATUS $work/$name.status] 1]} break
+    set matches [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
+      [read_status $work/$name.log]]
+    set pins [lsort -unique [lmap {match pin} $matches {set pin}]]
+    if {$attempt == 3 || [llength $pins] == 0} {
+      puts "FAIL ECO round $round: the router stopped in attempt $attempt ($work/$name.log)"
+      exit 1
+    }
+    set settings [list ECO_INPUT $database ECO_RELEASE_PINS $pins ECO_OUTPUT $work/${name}_release.odb]
+    set again [llength [lmap pin $pins {expr {$pin in $released ? $pin : [continue]}}]]
+    if {$again} {
+      lappend settings ECO_RELEASE_CELLS 1
+    }
+    puts "ECO round $round: DRT-1231 on [join $pins {, }], routing [expr {$again ? {every net of their cells} : {their nets}}] again"
+    session ${name}_release flow/eco_release.tcl $settings
+    lappend released {*}$pins
+    set database $work/${name}_release.odb
+  }
   set database $work/$name.odb
   if {![regexp {violations (\d+)} [read_status $work/$name.status] -> violations]} {
     puts "FAIL ECO round $round: unreadable status $work/$name.status"

@@ -205,7 +205,8 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(BUILD)/settings/rou
 # The ECO repairs the routed database on its own extraction, each mode in a session of its own, routes
 # the changes and places the fill. It stops with an error when timing is not met within ECO_ROUNDS.
 ECO_ROUNDS ?= 3
-ECO_TCL = flow/eco.tcl flow/eco_extract.tcl flow/clock_trim.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_fill.tcl
+ECO_TCL = flow/eco.tcl flow/eco_extract.tcl flow/clock_trim.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_release.tcl \
+	flow/eco_fill.tcl
 ECO_ENV = env ECO_INPUT=$(FLOW_RESULTS)/5_2_route.odb OPENROAD=$(OPENROAD) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(DONT_USE)" \
 	ECO_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')"
