@@ -1,6 +1,7 @@
+source flow/corners.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $platform/setRC.tcl
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M6-M7
 
@@ -12,9 +13,10 @@ foreach name $::env(ECO_RELEASE_PINS) {
   set split [string last / $name]
   set inst_name [string range $name 0 [expr {$split - 1}]]
   set pin_name [string range $name [expr {$split + 1}] end]
+  # The router's messages and the database escape a bus bit's brackets in a flat name.
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]]
   }
   if {$inst eq "NULL"} {
     utl::error FLW 874 "ECO release: no instance $inst_name"
