@@ -351,10 +351,10 @@ $(HANDOFF)/gwadar_swdp_$(1).lib $(HANDOFF)/gwadar_swdp_$(1)_early.lib &: $(HANDO
 		$(HANDOFF_TCL) flow/handoff_corner.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
 		|| { grep -v 'STA-1[12]' $(HANDOFF_WORK)/$(1).log | tail -20; exit 1; }
 	$(PYTHON) scripts/model_tables.py --model $(HANDOFF_WORK)/model_$(1).lib --loads | tr ' ' '\n' | \
-		xargs -P $(MODEL_SESSIONS) -I LOAD sh -c 'env HANDOFF_CORNER=$(1) HANDOFF_MODEL_LOAD=LOAD \
+		xargs -P $(MODEL_SESSIONS) -I {} sh -c 'env HANDOFF_CORNER=$(1) HANDOFF_MODEL_LOAD={} \
 		HANDOFF_MODEL_SDC=$$< HANDOFF_MODEL_RAW=$(HANDOFF_WORK)/model_$(1).lib \
-		HANDOFF_MODEL_TABLE=$(HANDOFF_WORK)/outputs_$(1)_LOAD.tsv $(MODEL_TCL) flow/handoff_outputs.tcl \
-		> $(HANDOFF_WORK)/outputs_$(1)_LOAD.log 2>&1 || { tail -5 $(HANDOFF_WORK)/outputs_$(1)_LOAD.log; exit 255; }'
+		HANDOFF_MODEL_TABLE=$(HANDOFF_WORK)/outputs_$(1)_{}.tsv $(MODEL_TCL) flow/handoff_outputs.tcl \
+		> $(HANDOFF_WORK)/outputs_$(1)_{}.log 2>&1 || { tail -5 $(HANDOFF_WORK)/outputs_$(1)_{}.log; exit 255; }'
 	$(PYTHON) scripts/model_tables.py --model $(HANDOFF_WORK)/model_$(1).lib --table $(HANDOFF_WORK)/outputs_$(1)_*.tsv \
 		--corner $(1) --late $(HANDOFF)/gwadar_swdp_$(1).lib --early $(HANDOFF)/gwadar_swdp_$(1)_early.lib
 	sed -i '1i /* $(HANDOFF_SOURCE), write_timing_model with clock-to-output tables by scripts/model_tables.py */' \
