@@ -38,7 +38,17 @@ set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 set status [open $::env(ECO_STATUS) w]
 puts $status "before $mode [format %.2f $setup_wns] [format %.2f $hold_wns]"
-if {$setup_wns >= 0 && $hold_wns >= 0} {
+
+# REPAIR FLOORS
+# A mode is repaired when its worst setup slack lies under 3 ps, or its worst hold slack under 0.
+# With three corners loaded, the port budgets take as reference the register nearest the mean
+# arrival over all three corners, and sign-off, with one corner a session, the register nearest
+# that corner's mean. In run F5 this session read the tx3_ready paths into port 3's transmit
+# register at +1.77 ps at SS, and sign-off at -0.97 ps: the launch was 2.75 ps earlier here.
+# The hold views agreed, so hold keeps its floor at 0.
+set setup_floor [expr {$mode eq "func" ? 3.0 : 0.0}]
+set hold_floor 0.0
+if {$setup_wns >= $setup_floor && $hold_wns >= $hold_floor} {
   puts $status "changed 0 added 0 resized 0"
   close $status
   utl::info FLW 860 "ECO round $round, $mode: setup and hold met at every corner, no change"
@@ -65,10 +75,10 @@ global_route -start_incremental
 
 # Existing buffers stay and no pin is swapped, so every net that changes touches a new or resized
 # cell, and the routes of the rest are kept.
-if {$mode eq "func" && $setup_wns < 0} {
+if {$mode eq "func" && $setup_wns < $setup_floor} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 }
-if {$hold_wns < 0} {
+if {$hold_wns < $hold_floor} {
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 }
 
