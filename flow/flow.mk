@@ -440,6 +440,15 @@ model-check-bad: $(HANDOFF)/gwadar_swdp_SS.lib $(MODEL_CHECK)/flat_SS.tsv script
 
 # TRUNK LAYERS
 # Every trunk net on M6 and M7, but for the stacks down to its cell pins
+# The worst setup slack from each txP_ready input at SS, on sign-off's SS parasitics of the last
+# full run (READY_SPEF= for another extraction of the same database).
+READY_SPEF ?= build/signoff/full/parasitics/SS.spef
+.PHONY: ready-slack
+ready-slack: $(FLOW_RESULTS)/6_final.odb scripts/ready_slack.tcl
+	@mkdir -p $(BUILD)/reports
+	env READY_ODB=$< READY_SPEF=$(READY_SPEF) $(STAGE_TCL) scripts/ready_slack.tcl > $(BUILD)/reports/ready_slack.log 2>&1 || { tail -5 $(BUILD)/reports/ready_slack.log; exit 1; }
+	@grep "^tx._ready" $(BUILD)/reports/ready_slack.log
+
 trunk-layers: $(FLOW_RESULTS)/$(TRUNK_STAGE).odb scripts/trunk_layers.tcl
 	@mkdir -p $(BUILD)/reports
 	env TRUNK_ODB=$< $(STAGE_TCL) scripts/trunk_layers.tcl > $(BUILD)/reports/trunk_layers.log 2>&1 || { grep "^FAIL\|rror" $(BUILD)/reports/trunk_layers.log; exit 1; }
