@@ -36,3 +36,43 @@ The ECO stage then stopped in its first routing round. The clock trim had left `
     [ERROR DRT-1231] Pin g_port\[2\].u_ingress.hold_beat0_q\[207\]$_DFFE_PP_/SE does not have access point
 
 That flop and its ``scan_en`` net had not changed, and no new buffer stood near it. The stage now routes such a pin's net again from new guides and repeats the round, and routes every net of the cell if the same pin stops the router twice (commits f095249 and b2185c8). The flow up to the detailed route was not rerun, because none of its inputs changed. In F4 the second attempt, with ``scan_en``'s leaf net ``net15780`` rerouted, passed the point where the first had stopped.
+
+The second attempt then stopped in the release session itself with ORD-0013, because that session read the layer resistances before any library; the third, after commit b2185c8, ran the whole ECO stage on the same detailed route::
+
+    [INFO FLW-0881] Gates at 135.1 ps, latest core sink in shift mode at 333.6 ps, gate target 141.4 ps
+    [INFO FLW-0882] Clock trim: 22 threshold swaps, no wiring changed
+    ECO round 1, func before repair: setup WNS 1.74 ps, hold WNS 1.12 ps; 0 cells added, 0 resized
+    ECO round 1, shift before repair: setup WNS 793.12 ps, hold WNS -2.18 ps; 31 cells added, 0 resized
+    ECO round 1: DRT-1231 on g_port\[2\].u_ingress.hold_beat0_q\[207\]$_DFFE_PP_/SE, routing their nets again
+    ECO round 2, func before repair: setup WNS 1.77 ps, hold WNS 5.35 ps; 0 cells added, 0 resized
+    ECO round 2, shift before repair: setup WNS 793.12 ps, hold WNS 5.23 ps; 0 cells added, 0 resized
+    PASS ECO: both modes meet setup and hold at every corner after 1 rounds, 31 cells added, 0 resized, 3688 s
+
+The hand-off views first stopped in the timing model rule, whose ``xargs`` replacement string also rewrote the variable that carries the load (fixed in commit 0a7ea25), and were then built from F4's final database and committed with F4's pictures (commit 797bb73). The trunk report passed all 93 items. The sign-off run that followed in the same clone was cut off with the machine, and its result was lost.
+
+Why the router stopped on an unchanged pin was not found. The release of one net served here, and the stage stops after three attempts.
+
+Run F5
+------
+
+F5 is ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`` in a clean clone of commit 797bb73 on a new machine, from synthesis on. Commit c02b424, which empties the pending list and changes one sentence of this record, was pulled into the clone during synthesis, before the sign-off command read the list; no input of the flow changed. The run took 3 h 18 min to the hand-off views: synthesis 4.5 min, global placement 10 min, the clock stage 15 min and its shift-mode session 11 min, global route 22 min, detailed route 50 min 29 s, and the ECO stage 50 min.
+
+Every stage repeated F4. Global route ended at -0.9 ps of setup at SS, as in F4, detailed route without a marker, and the ECO stage took the same steps, the DRT-1231 stop on the same pin and its release among them, to the same figures. The final database is F4's byte for byte (sha256 7b26d8bd...), and the LEF, the four timing models, the two SDCs and the trunk report equal the committed ones. Only the GDS and the SPEF have other checksums, since each carries the time it was written (the GDS library's time stamps, the SPEF's date line).
+
+The sign-off run on F5 ended::
+
+    FAIL  slack        35 of 36 items passed, 827 s
+            fail setup/func/SS: -0.000966 ns (at least 0), tx3_ready to g_port[3].u_egress.skid_q[0][117]$_DFFE_PP_/D; 2 of 30521 endpoints miss, by 0.00134 ns in all
+    PASS  drc          3 of 3 items passed, 2151 s
+    SIGNOFF FAIL gwadar_swdp (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, levels, faults, record
+
+Every other check passed, the drc check among them (0 markers in its 63 windows), and the own checks passed on the same database, each failing case failing: the trunk report (93 of 93 items), scan shift through the eight chains (14,938 flops, 8,962 cycles), the four-state reset run (24 of 24 control outputs known), the SLVT share (8.1% of 99,158 cells), the gated share (89.6%), the four timing models against flat timing (0 of 96 group figures failed), the trunk layers and the SPEF agreement. The lock check was not applicable in the clone, which stands outside the folder that holds the locked files.
+
+The two missed endpoints are F3's class 4 paths again: ``tx3_ready`` through its ready tree into port 3's transmit register. ``make ready-slack`` on sign-off's SS parasitics gives the four ports::
+
+    tx0_ready: worst setup slack 11.05 ps at SS, to g_port[0].u_egress.accept$_SDFF_PN1_/D
+    tx1_ready: worst setup slack 14.77 ps at SS, to g_port[1].u_egress.skid_q[3][52]$_DFFE_PP_/D
+    tx2_ready: worst setup slack 6.83 ps at SS, to g_port[2].u_egress.skid_q[1][42]$_DFFE_PP_/D
+    tx3_ready: worst setup slack -0.97 ps at SS, to g_port[3].u_egress.skid_q[0][117]$_DFFE_PP_/D
+
+The ECO stage had read the same path at +1.77 ps and so repaired nothing in ``func``. The two views agree on the required time within 0.02 ps (1225.62 ps in the ECO session, 1225.6 ps in sign-off) and differ in the arrival, 1223.85 ps against 1226.6 ps. The input budget is counted from a reference register that the constraints choose at the clock's mean arrival (``at_mean_arrival``). With one corner loaded, as in sign-off, that is the register nearest the SS mean, here ``g_port[1].u_egress.skid_q[1][130]`` at 339.7 ps. With the three corners that the ECO session loads, the procedure takes the register nearest all three means at once, which need not be the same register; the ECO session's choice was not printed, so the 2.75 ps are put down to this from the procedure's text, not from a trace. The session's comment already took its 5 ps repair margin to cover differences between the views, but it only started a repair below 0 ps. It now repairs setup in ``func`` under a floor of 3 ps (commit 4fc5585). Hold keeps its floor at 0, since the two views of hold agreed (ECO 5.35 and 5.23 ps, sign-off 5.3 and 5.2 ps at FF in ``func`` and ``shift``). F3 read +8.2 to +13.2 ps on these paths; what lowered port 3's figure in F4 was not traced.

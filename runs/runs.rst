@@ -160,3 +160,25 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - 99,578
      - 13,723
      - third_pass.rst
+   * - F4
+     - clean clone of f19474b to detailed route (12 threads); ECO stage of f095249 (stopped in its release session) and of b2185c8; hand-off views of 0a7ea25; sign-off of 797bb73 cut off with the machine
+     - GDS, hand-off views (sign-off result lost)
+     - 1.77 (ECO's own extraction)
+     -
+     - 5.23 (shift, ECO's own extraction)
+     - 0
+     - 0 router markers
+     - 99,158
+     - 13,692
+     - fourth_pass.rst
+   * - F5
+     - ``make signoff`` in a clean clone of 797bb73 (12 threads), with c02b424 pulled before the sign-off command ran
+     - GDS, hand-off views, full sign-off run (both modes, extracted)
+     - -0.97 (func SS, ``tx3_ready``)
+     - -1.3
+     - 5.2 (shift FF)
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 99,158
+     - 13,692
+     - fourth_pass.rst
