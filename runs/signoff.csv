@@ -1,16 +1,17 @@
 name,figure,value
 gwadar_swdp,bench_latency_cycles,11
 gwadar_swdp,bench_rate_permille,1000
-gwadar_swdp,cell_area_um2,13689.6
+gwadar_swdp,cell_area_um2,13691.8
 gwadar_swdp,core_area_um2,28792.3
 gwadar_swdp,die_area_um2,29540.7
+gwadar_swdp,die_aspect,1.4
 gwadar_swdp,excepted_endpoints,1322
 gwadar_swdp,exceptions,16
-gwadar_swdp,hold_slack_ns,-0.01894
+gwadar_swdp,hold_slack_ns,0.005232
 gwadar_swdp,max_delays_ns,1.8
 gwadar_swdp,period_ns,1
-gwadar_swdp,power_mw,113.814
-gwadar_swdp,setup_slack_ns,-0.001495
+gwadar_swdp,power_mw,113.566
+gwadar_swdp,setup_slack_ns,0.005044
 gwadar_swdp,synth_cells,91659
 gwadar_swdp,timed_endpoints,62130
-gwadar_swdp,wire_length_um,568753
+gwadar_swdp,wire_length_um,567019
