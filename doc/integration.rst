@@ -1,7 +1,7 @@
 Gwadar-SWDP integration
 =======================
 
-The block is handed to chip integration as one flat macro, ``gwadar_swdp``. Every view comes from one routed database and one extraction. ``make handoff`` writes them to ``build/handoff``, and the views that an integrator reads as text are committed in ``handoff/`` with a manifest. The manifest names the run, the database with its checksum and the extraction, and gives a checksum for each view, so ``sha256sum -c MANIFEST`` in either folder checks the views that are present. The figures in this note come from run F3, the database of the committed views, unless another run is named.
+The block is handed to chip integration as one flat macro, ``gwadar_swdp``. Every view comes from one routed database and one extraction. ``make handoff`` writes them to ``build/handoff``, and the views that an integrator reads as text are committed in ``handoff/`` with a manifest. The manifest names the run, the database with its checksum and the extraction, and gives a checksum for each view, so ``sha256sum -c MANIFEST`` in either folder checks the views that are present. The figures in this note come from run F6, the database of the committed views, unless another run is named. F6 is F4's database with 13 cells resized for setup by the ECO stage, and its trunk report gives F4's figures to the last digit.
 
 Views
 -----
@@ -72,17 +72,17 @@ The top balances each clock against the mean arrival over the block's registers,
 ==========  =====  ===========  =========  =======  ===========  =========  =======
 Clock       Mode   SS earliest  SS latest  SS mean  FF earliest  FF latest  FF mean
 ==========  =====  ===========  =========  =======  ===========  =========  =======
-clk_core    func   296.4        332.0      314.7    180.2        221.3      197.8
-rx_clk0     func   147.6        166.0      152.7    86.6         101.8      91.3
-rx_clk1     func   165.3        189.3      170.3    96.3         116.9      101.5
-rx_clk2     func   146.5        158.8      150.2    86.3         95.8       90.2
-rx_clk3     func   154.1        170.9      160.0    90.7         105.4      96.4
-scan_clk    shift  304.6        343.4      323.7    172.8        226.5      198.6
+clk_core    func   294.5        330.9      313.2    179.4        217.2      196.8
+rx_clk0     func   148.6        167.1      153.9    87.2         102.9      92.0
+rx_clk1     func   166.0        189.7      171.1    96.8         116.8      101.8
+rx_clk2     func   146.2        158.8      149.7    86.7         96.2       90.1
+rx_clk3     func   154.4        171.3      160.5    90.8         105.3      96.7
+scan_clk    shift  305.1        342.3      322.3     173.0        222.3      197.9 
 ==========  =====  ===========  =========  =======  ===========  =========  =======
 
-The trunk report has no mean for ``scan_clk``. The two ``scan_clk`` means are sign-off's figures ``clock_arrival_scan_clk_shift_SS_ns`` and ``_FF_ns`` in F3's ``report.json``, whose functional figures agree with the trunk report within 0.05 ps.
+The trunk report has no mean for ``scan_clk``. The two ``scan_clk`` means are sign-off's figures ``clock_arrival_scan_clk_shift_SS_ns`` and ``_FF_ns`` in F6's ``report.json``, whose functional figures agree with the trunk report within 0.05 ps.
 
-The five regional gates see ``clk_core`` 141.4 to 141.5 ps after its pin at SS and 79.2 to 79.4 ps at FF. Gate arrivals are reported in the functional mode only. In shift mode ``scan_clk`` reaches the core clock mux 10.9 ps (SS) and 5.6 ps (FF) after its pin, and the four receive muxes 143.0 to 171.1 ps (SS) and 81.2 to 97.1 ps (FF), because each receive feed is padded to align its tree with the core trees. The report's verdict is PASS, with none of its 93 items outside the specification's targets.
+The five regional gates see ``clk_core`` 139.8 to 140.0 ps after its pin at SS and 78.6 to 78.8 ps at FF. Gate arrivals are reported in the functional mode only. In shift mode ``scan_clk`` reaches the core clock mux 10.9 ps (SS) and 5.7 ps (FF) after its pin, and the four receive muxes 143.2 to 165.5 ps (SS) and 81.2 to 95.4 ps (FF), because each receive feed is padded to align its tree with the core trees. The report's verdict is PASS, with none of its 93 items outside the specification's targets.
 
 Port budgets
 ------------
@@ -134,16 +134,16 @@ VDD   M8     13      horizontal, x 1.08 to 202.284  y 8.28 to 137.88
 VSS   M8     13      horizontal, x 1.08 to 202.284  y 5.08 to 134.68
 ====  =====  ======  =============================  ================
 
-Sign-off's static analysis of F3 ran at 113.7 mW, the power of the sustained workload at TT, and took the M9 straps as ideal sources. The M8 straps were not used as sources, so the figures hold for a top that feeds all M9 straps. Percentages are of 0.70 V.
+Sign-off's static analysis of F6 ran at 113.6 mW, the power of the sustained workload at TT, and took the M9 straps as ideal sources. The M8 straps were not used as sources, so the figures hold for a top that feeds all M9 straps. Percentages are of 0.70 V.
 
-====  ===============  ========================================================  =====  ================
-Rail  Drop             Worst point                                               Limit  Left for the top
-====  ===============  ========================================================  =====  ================
-VDD   1.89% (13.2 mV)  ``clkbuf_3_2_0_g_port[2].u_egress.clock`` (57.51, 97.47)  2%     0.11% (0.8 mV)
-VSS   1.39% (9.75 mV)  ``clkbuf_3_2_0_g_port[2].u_egress.clock`` (57.51, 97.74)  2%     0.61% (4.25 mV)
-====  ===============  ========================================================  =====  ================
+====  ================  ========================================================  =====  ================
+Rail  Drop              Worst point                                               Limit  Left for the top
+====  ================  ========================================================  =====  ================
+VDD   1.877% (13.1 mV)  ``clkbuf_3_2_0_g_port[2].u_egress.clock`` (57.51, 97.47)  2%     0.12% (0.86 mV)
+VSS   1.390% (9.73 mV)  ``g_port[3].u_sram_pair.u_sram_lo`` (94.95, 124.85)      2%     0.61% (4.27 mV)
+====  ================  ========================================================  =====  ================
 
-The drops of the block and of the top add. The specification sets 2% per rail and does not split it between the levels, so if that limit runs from the chip's supply to the cells, the top's grid may drop only what is left. On VDD that is 0.8 mV, so the split must be agreed before the top's grid is planned. The SRAMs' power is only what their typical Liberty view and the assumed 3 mW for each SRAM give, so sign-off marks power and IR drop as estimates.
+The drops of the block and of the top add. The specification sets 2% per rail and does not split it between the levels, so if that limit runs from the chip's supply to the cells, the top's grid may drop only what is left. On VDD that is 0.86 mV, so the split must be agreed before the top's grid is planned. The SRAMs' power is only what their typical Liberty view and the assumed 3 mW for each SRAM give, so sign-off marks power and IR drop as estimates.
 
 Keep-out
 --------
@@ -159,7 +159,7 @@ The abstract does not show the keep-out, because its obstruction covers the whol
 Scan
 ----
 
-Chain P runs from ``scan_in[P]`` to ``scan_out[P]``. Chains 0 to 3 hold the flops of ``rx_clk0`` to ``rx_clk3`` and chains 4 to 7 those of ``clk_core``, so no chain crosses a clock. The lengths come from F3's scan shift simulation (``make scan-shift`` on the final netlist), which shifted 8,962 cycles through all eight chains and passed. An inverting chain returns the complement of the bit shifted in.
+Chain P runs from ``scan_in[P]`` to ``scan_out[P]``. Chains 0 to 3 hold the flops of ``rx_clk0`` to ``rx_clk3`` and chains 4 to 7 those of ``clk_core``, so no chain crosses a clock. The lengths come from F6's scan shift simulation (``make scan-shift`` on the final netlist), which shifted 8,962 cycles through all eight chains and passed. An inverting chain returns the complement of the bit shifted in.
 
 =====  ==========  =====  =============
 Chain  Clock       Flops  Parity
@@ -201,10 +201,10 @@ Reading and checking the views
 ------------------------------
 
 ``gwadar_swdp.lef``
-   Read after the kit's technology LEF. ``write_abstract_lef`` writes it from the final database, and ``rebuilt`` requires it to equal the one just built (F3: equal). In the GDS, sign-off's LVS found all 1,227 port labels on their pins. No top-level placer or router has read it.
+   Read after the kit's technology LEF. ``write_abstract_lef`` writes it from the final database, and ``rebuilt`` requires it to equal the one just built (F6: equal). In F6's GDS, sign-off's LVS found all 1,227 port labels on their pins. No top-level placer or router has read it.
 
 ``gwadar_swdp_SS.lib``, ``_SS_early.lib``, ``_FF.lib``, ``_FF_early.lib``
-   SS is 0.63 V and 100 C, FF 0.77 V and 0 C. Read the late model of a corner with ``-max`` and the early one with ``-min``. ``model-check`` holds them to flat timing within 2 ps, and ``rebuilt`` to the built files within 1% (see Timing model). They contain no power data. The models in ``handoff/`` are still the two committed with F3's sign-off, which keep ``write_timing_model``'s clock-to-output tables, and F3's ``model-check`` found these up to 29.6 ps short as late figures (``rx1_ready``) and 34.8 ps long as early ones (``tx1_valid``) at SS. ``make handoff`` builds all four, and ``rebuilt`` fails on the two early models until ``make handoff-commit`` has copied them.
+   SS is 0.63 V and 100 C, FF 0.77 V and 0 C. Read the late model of a corner with ``-max`` and the early one with ``-min``. ``model-check`` holds them to flat timing within 2 ps, and ``rebuilt`` to the built files within 1% (see Timing model). They contain no power data. The four models in ``handoff/`` come from F6's database.
 
 ``gwadar_swdp_func.sdc``, ``gwadar_swdp_shift.sdc``
    Read with the block's netlist and SPEF for flat timing. The reference registers and the exceptions name cells and pins inside the block, so these files do not apply to the timing models. ``rebuilt`` requires each to equal the built one. The models are built and checked under the functional file without its ``set_driving_cell`` lines. Sign-off times the sources in ``constraints/``, not these files, and no timer has read the shift file back.
@@ -213,13 +213,13 @@ Reading and checking the views
    Plain text, one table for each kind of figure, written from four sessions of ``scripts/trunk_report.tcl`` on the views' SPEF. ``rebuilt`` requires it to equal the built one, and ``make trunk-report-bad`` shows the script failing with the port 2 gate moved.
 
 ``gwadar_swdp.gds``
-   Streamed from the final database, with the SRAMs as empty cells, because the kit has no layout for them. Sign-off's DRC on F3 checked 63 of the 315 windows and found four M6.W.3 markers on the trunk (``signoff/pending``). Its LVS traced metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. Only its checksum is in the manifest.
+   Streamed from the final database, with the SRAMs as empty cells, because the kit has no layout for them. Sign-off's DRC on F6 checked 63 of the 315 windows and found no marker; the other windows were not drawn. Its LVS traced metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. Only its checksum is in the manifest.
 
 ``gwadar_swdp.v``
    Verilog without supply pins, taps, fill or decaps, for timing and simulation with the kit's cell models and an SRAM model (``rtl/sim/fakeregfile_128x64.sv``, because the kit's model has other port names). On F3 it equals, apart from its first line, the netlists of the scan shift and four-state reset runs. Sign-off's equivalence and gate-level runs use netlists of their own.
 
 ``gwadar_swdp.spef``
-   One file for SS and FF. ``make handoff-spef-check`` requires sign-off's SS and FF files to equal it, the date line aside. On F3 it equals sign-off's SS, TT and FF files in that way.
+   One file for SS and FF. ``make handoff-spef-check`` requires sign-off's SS and FF files to equal it, the date line aside. On F6 ``make handoff-spef-check`` passed.
 
 How the views agree
 -------------------
@@ -246,6 +246,6 @@ The clock-to-output tables are therefore measured on the flat design (``flow/han
 
 ``make model-check`` holds each model to flat timing of the same database, extraction and corner. For every port of each group it compares the setup and hold of inputs, and the clock-to-output of outputs that the model stands for (late or early), at the constraints' load of 10 fF, which lies between two points of the tables. The derates and the clock uncertainty are left out, as they are in the model. The limit is 2 ps. ``make model-check-bad`` shows the check failing on the late SS model with the setup of ``tx2_ready`` moved by 5 ps, and on the late SS model read as the early one.
 
-On F3's database, all 96 group figures passed: setup and hold within 0.01 ps, and clock-to-output within 0.30 ps at SS and 0.29 ps at FF (``tx1_data[94]``), the error of the tables' interpolation between 5.76 and 11.52 fF. The clock-to-output measured this way is only as good as the timer's delay calculation on the extracted port nets, and no model was read by a second timer.
+On F6's database, all 96 group figures passed: setup and hold within 0.01 ps, and clock-to-output within 0.30 ps at SS and 0.29 ps at FF (``tx1_data[94]``), the error of the tables' interpolation between 5.76 and 11.52 fF. The clock-to-output measured this way is only as good as the timer's delay calculation on the extracted port nets, and no model was read by a second timer.
 
-With the derates of our constraints, flat timing lies up to 34.3 ps (setup) and 25.3 ps (hold) from the model's input figures at SS, and 21.3 ps and 15.1 ps at FF (F3). The models carry no derate, so the top must keep that margin.
+With the derates of our constraints, flat timing lies up to 34.4 ps (setup) and 25.3 ps (hold) from the model's input figures at SS, and 22.1 ps and 14.7 ps at FF (F6). The models carry no derate, so the top must keep that margin.

@@ -76,3 +76,34 @@ The two missed endpoints are F3's class 4 paths again: ``tx3_ready`` through its
     tx3_ready: worst setup slack -0.97 ps at SS, to g_port[3].u_egress.skid_q[0][117]$_DFFE_PP_/D
 
 The ECO stage had read the same path at +1.77 ps and so repaired nothing in ``func``. The two views agree on the required time within 0.02 ps (1225.62 ps in the ECO session, 1225.6 ps in sign-off) and differ in the arrival, 1223.85 ps against 1226.6 ps. The input budget is counted from a reference register that the constraints choose at the clock's mean arrival (``at_mean_arrival``). With one corner loaded, as in sign-off, that is the register nearest the SS mean, here ``g_port[1].u_egress.skid_q[1][130]`` at 339.7 ps. With the three corners that the ECO session loads, the procedure takes the register nearest all three means at once, which need not be the same register; the ECO session's choice was not printed, so the 2.75 ps are put down to this from the procedure's text, not from a trace. The session's comment already took its 5 ps repair margin to cover differences between the views, but it only started a repair below 0 ps. It now repairs setup in ``func`` under a floor of 3 ps (commit 4fc5585). Hold keeps its floor at 0, since the two views of hold agreed (ECO 5.35 and 5.23 ps, sign-off 5.3 and 5.2 ps at FF in ``func`` and ``shift``). F3 read +8.2 to +13.2 ps on these paths; what lowered port 3's figure in F4 was not traced.
+
+Run F6
+------
+
+F6 is F5's detailed route taken on with the ECO stage of commit 4fc5585. F5's clone was copied whole, with its build folder and file dates, and the commit pulled into the copy; ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`` then redid the ECO stage and every stage after it. The ECO stage took the same clock trim and the same round of hold buffers in ``shift``, and repaired setup in ``func`` this time::
+
+    ECO round 1, func before repair: setup WNS 1.74 ps, hold WNS 1.12 ps; 0 cells added, 13 resized
+    ECO round 1, shift before repair: setup WNS 793.12 ps, hold WNS -2.18 ps; 31 cells added, 0 resized
+    ECO round 1: DRT-1231 on g_port\[2\].u_ingress.hold_beat0_q\[207\]$_DFFE_PP_/SE, routing their nets again
+    ECO round 2, func before repair: setup WNS 5.04 ps, hold WNS 5.35 ps; 0 cells added, 0 resized
+    ECO round 2, shift before repair: setup WNS 793.12 ps, hold WNS 5.23 ps; 0 cells added, 0 resized
+    PASS ECO: both modes meet setup and hold at every corner after 1 rounds, 31 cells added, 13 resized, 3034 s
+
+The router stopped on the same pin as in F4 and F5, and the release of its net served again. The new views differ from F5's in the four timing models and in the trunk report's two checksums; the LEF and the SDCs are unchanged, and the trunk report's 93 figures equal F4's to the last digit. That make was stopped as the sign-off command started, the views were committed (commit 79cb7a0) and pulled, and ``make signoff`` ran again with every stage up to date::
+
+    PASS  slack        36 of 36 items passed, 588 s
+    PASS  drc          3 of 3 items passed, 2216 s
+    SIGNOFF PASS gwadar_swdp: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Worst setup is +5.04 ps at SS in ``func``, now on an internal path (``g_port[2].u_ingress.req_class[1]`` to ``u_alloc.avail_data_q[18]``), and worst hold +5.23 ps at FF in ``shift``. IR drop is 1.877% on VDD and 1.390% on VSS at 113.6 mW. Every own check passed on the same database and every failing case failed: the trunk report (93 of 93), scan shift (8 chains, 14,938 flops, 8,962 cycles), the four-state reset run (24 of 24 outputs known), the SLVT share (8.2% of 99,158 cells), the gated share (89.6%), the timing models (0 of 96 group figures over 2 ps), the trunk layers and the SPEF agreement.
+
+``make ready-slack`` on F6's sign-off extraction::
+
+    tx0_ready: worst setup slack 13.88 ps at SS, to g_port[0].u_egress.accept$_SDFF_PN1_/D
+    tx1_ready: worst setup slack 17.60 ps at SS, to g_port[1].u_egress.skid_q[3][52]$_DFFE_PP_/D
+    tx2_ready: worst setup slack 9.65 ps at SS, to g_port[2].u_egress.skid_q[1][42]$_DFFE_PP_/D
+    tx3_ready: worst setup slack 12.72 ps at SS, to g_port[3].u_egress.tx_data[42]$_DFFE_PP_/D
+
+Ports 0 to 2 gained 2.8 ps each without any change on their paths. A timing session with one corner, as sign-off's, shows why: the port budgets' reference register for ``clk_core`` moved from ``g_port[1].u_egress.skid_q[1][130]`` at 339.65 ps in F5 to ``u_credit_input.first_data_q[29]`` at 336.82 ps in F6, since the resized cells changed the arrivals near the mean. Port 3's 13.7 ps gain is that step and the 13 resized cells. The reference can move by a few picoseconds with any change to the clock loads, and the ECO stage's 3 ps floor covers one such step, not more.
+
+F6 is not one ``make signoff`` on a clean checkout of a single commit. Between commit 797bb73 and commit 79cb7a0 the only change to an input of a flow stage is the ECO stage's floor, and F4 and F5 gave the same final database from two runs of the flow, so a clean run of 79cb7a0 is expected to give F6's database; that run has not been made.

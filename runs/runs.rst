@@ -182,3 +182,14 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - 99,158
      - 13,692
      - fourth_pass.rst
+   * - F6
+     - F5's detailed route; ECO stage and later of 4fc5585 (12 threads); sign-off of 79cb7a0
+     - GDS, hand-off views, full sign-off run (SIGNOFF PASS); release 1.0
+     - 5.04 (func SS)
+     - 0.0
+     - 5.23 (shift FF)
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 99,158
+     - 13,692
+     - fourth_pass.rst
