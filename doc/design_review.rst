@@ -152,4 +152,4 @@ Each change to the plan's architecture was worked through in the same way, again
      - The plan draws the trunk at double width and spacing. The kit's width table for M6 and M7 lists 32, 160, 288, 416 and 544 nm, so 64 nm is not a legal width, and the deck's W.3 rules flag every double-width segment shorter than 641 nm (M4.W.3 in F2 where the trunk dropped to M4, M6.W.3 on a 92 nm jog in F3). Sign-off's DRC fails on any jog the router makes.
      - serious
      - The trunk is drawn at the minimum width with double spacing on M6 and M7. Its resistance doubles, which adds a few picoseconds before the gates against a window of 130 to 160 ps (141.4 ps in F3), and the trunk report judges the gates again.
-     - sign-off drc and the trunk report on run F4
+     - sign-off drc (no marker in the 63 windows drawn) and the trunk report (gates at 139.8 to 140.0 ps at SS) on runs F5 and F6
