@@ -50,7 +50,7 @@ The SRAM views are typical only, so every figure on a path through an SRAM is an
 
 Flat timing across a hierarchy does not apply: the design is one flat level.
 
-CI (`make ci`) stops at global placement. Its last clean-clone run before release 1.0 took 20 min 26 s, against the 20-minute aim; global placement alone takes 12 to 13 minutes of its critical path, and the placement settings that would shorten it change the placement.
+CI (`make ci`) stops at global placement. `.ci/run` in a clean clone of commit 8e66872 passed in 28 min 6 s while the release sign-off run shared the machine; the clean-clone run before it, on an otherwise idle machine, took 20 min 26 s, against the 20-minute aim. Global placement alone takes 12 to 13 minutes of its critical path, and the placement settings that would shorten it change the placement.
 
 ## RTL freeze
 
