@@ -106,4 +106,10 @@ Worst setup is +5.04 ps at SS in ``func``, now on an internal path (``g_port[2].
 
 Ports 0 to 2 gained 2.8 ps each without any change on their paths. A timing session with one corner, as sign-off's, shows why: the port budgets' reference register for ``clk_core`` moved from ``g_port[1].u_egress.skid_q[1][130]`` at 339.65 ps in F5 to ``u_credit_input.first_data_q[29]`` at 336.82 ps in F6, since the resized cells changed the arrivals near the mean. Port 3's 13.7 ps gain is that step and the 13 resized cells. The reference can move by a few picoseconds with any change to the clock loads, and the ECO stage's 3 ps floor covers one such step, not more.
 
+``signoff run signoff/gwadar_swdp.toml -j 8 --release`` then ran in the same clone on the same database, with the locked files reachable beside it, and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gwadar_swdp: 30 passed; not applicable: frozen, antenna, levels, faults
+
 F6 is not one ``make signoff`` on a clean checkout of a single commit. Between commit 797bb73 and commit 79cb7a0 the only change to an input of a flow stage is the ECO stage's floor, and F4 and F5 gave the same final database from two runs of the flow, so a clean run of 79cb7a0 is expected to give F6's database; that run has not been made.

@@ -8,7 +8,7 @@ The picture is the routed layout of run F6, the database of release 1.0, with th
 
 ## Status
 
-Release 1.0 is the database of run F6. Its sign-off run, `signoff run` with every check in both modes, ended `SIGNOFF PASS gwadar_swdp: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` at commit 79cb7a0, and every own check passed on the same database. signoff/pending is empty. The lock check was not applicable there only because the run's clone stood outside the folder of the locked files. The release run (`signoff run --release`) on F6 is not yet recorded.
+Release 1.0 is the database of run F6. Its sign-off run, `signoff run` with every check in both modes, ended `SIGNOFF PASS gwadar_swdp: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` at commit 79cb7a0, and every own check passed on the same database. signoff/pending is empty. The lock check was not applicable there only because the run's clone stood outside the folder of the locked files. `signoff run --release` on the same database and commit, with the locked files beside the clone, ended `SIGNOFF PASS gwadar_swdp: 30 passed; not applicable: frozen, antenna, levels, faults`, the lock and record checks passing among them.
 
 How F6 was built (runs/fourth_pass.rst):
 
