@@ -29,7 +29,8 @@ model:
 # on the same database. Afterwards sign-off's parasitics must equal the views' extraction, on which
 # the trunk report was made. Every step runs, and each prints its verdict.
 OWN_CHECKS = scan-shift scan-shift-bad reset-xsim reset-xsim-bad trunk-report-bad \
-	cell-mix cell-mix-bad gated-share model-check model-check-bad handoff-spef-check-bad trunk-layers trunk-layers-bad
+	cell-mix cell-mix-bad gated-share model-check model-check-bad handoff-spef-check-bad trunk-layers trunk-layers-bad \
+	keepout-check keepout-check-bad
 
 signoff: handoff
 	@mkdir -p build/own
@@ -72,3 +73,4 @@ ci:
 	exit $$status
 
 include flow/flow.mk
+include eco/eco.mk

@@ -136,12 +136,12 @@ VSS   M8     13      horizontal, x 1.08 to 202.284  y 5.08 to 134.68
 
 Sign-off's static analysis of F6 ran at 113.6 mW, the power of the sustained workload at TT, and took the M9 straps as ideal sources. The M8 straps were not used as sources, so the figures hold for a top that feeds all M9 straps. Percentages are of 0.70 V.
 
-====  ================  ========================================================  =====  ================
-Rail  Drop              Worst point                                               Limit  Left for the top
-====  ================  ========================================================  =====  ================
-VDD   1.877% (13.1 mV)  ``clkbuf_3_2_0_g_port[2].u_egress.clock`` (57.51, 97.47)  2%     0.12% (0.86 mV)
-VSS   1.390% (9.73 mV)  ``g_port[3].u_sram_pair.u_sram_lo`` (94.95, 124.85)      2%     0.61% (4.27 mV)
-====  ================  ========================================================  =====  ================
+====  ================  ============================================================  =====  ================
+Rail  Drop              Worst point                                                   Limit  Left for the top
+====  ================  ============================================================  =====  ================
+VDD   1.877% (13.1 mV)  ``clkbuf_3_2_0_g_port[2].u_egress.clock`` (57.51, 97.47)      2%     0.12% (0.86 mV)
+VSS   1.390% (9.73 mV)  ``g_port[3].u_sram_pair.u_sram_lo`` (94.95, 124.85)           2%     0.61% (4.27 mV)
+====  ================  ============================================================  =====  ================
 
 The drops of the block and of the top add. The specification sets 2% per rail and does not split it between the levels, so if that limit runs from the chip's supply to the cells, the top's grid may drop only what is left. On VDD that is 0.86 mV, so the split must be agreed before the top's grid is planned. The SRAMs' power is only what their typical Liberty view and the assumed 3 mW for each SRAM give, so sign-off marks power and IR drop as estimates.
 
@@ -154,7 +154,9 @@ The die's thermal and process monitor goes into a 14 x 14 um square inside the b
 - It is a routing obstruction on M1 to M5. The M1 and M2 rails and the M5 straps stop at its edge, and the rows are cut 0.54 um wider on each side, with endcap taps at the new row ends (``flow/floorplan.tcl``).
 - M6 to M9 are used over it. On F3's final database 67 signal nets cross it on M6 and M7 (three of them clock nets), and VDD and VSS straps cross it on M6, M7, M8 and M9.
 
-The abstract does not show the keep-out, because its obstruction covers the whole block on M1 to M9. The top must place the monitor by the coordinates above and keep it to M1 to M5. The block reserves no routing channel to the square, and the specification does not say how the monitor is wired.
+The abstract cuts the square out of its obstructions on the cell layers and on M1 to M5, so the top can place the monitor there as an ordinary macro. On M6 to M9 the obstruction still covers the whole block, the square included, because the block's wires and straps cross it there. In the final layout of F6 they cover 21.6% of the square on M6, 10.6% on M7 and 22.9% on each of M8 and M9. ``make keepout-check`` holds the abstract to the database: the hole equals the placement blockage of the DEF, and the GDS has no shape in the square on the cell layers, M1 to M5 or the vias between them.
+
+The block therefore leaves no layer free for the monitor's connections. M1 to M5 are open only inside the square, and M6 to M9 are obstructed over it, so any wire to the monitor needs a channel agreed with the block. The specification does not say how the monitor is wired.
 
 Scan
 ----
@@ -175,16 +177,19 @@ Chain  Clock       Flops  Parity
 total              14938
 =====  ==========  =====  =============
 
-We count 2,966 ``scan_clk`` cycles to load one pattern, the length of the longest chain, with the previous response unloaded at the same time. The simulation shows each ``scan_out`` following its ``scan_in`` by the chain's length in flops, so no stage is added. At 100 MHz one load takes 29.66 us. The capture cycles and any settling of ``scan_en`` come on top of that, as the tester's protocol sets them, because the block defines no capture mode.
+We count 2,966 ``scan_clk`` cycles to load one pattern, the length of the longest chain, with the previous response unloaded at the same time. The simulation shows each ``scan_out`` following its ``scan_in`` by the chain's length in flops, so no stage is added. At 100 MHz one load takes 29.66 us. The capture edges and the idle periods around each change of ``scan_en`` come on top of that. The interface note gives the capture protocol (section Test modes).
 
-=======  =============  ===========  ================================================  ===========================
+=======  =============  ===========  ================================================  ==================================
 Mode     ``test_mode``  ``scan_en``  Clocks                                            Constraints
-=======  =============  ===========  ================================================  ===========================
+=======  =============  ===========  ================================================  ==================================
 func     0              0            clk_core, rx_clk0 to rx_clk3                      ``gwadar_swdp_func.sdc``
 shift    1              1            ``scan_clk`` at all flops and SRAM clock pins,    ``gwadar_swdp_shift.sdc``
                                      all clock gates held open
-capture  1              0            not defined                                       none, capture is not timed
-=======  =============  ===========  ================================================  ===========================
+capture  1              0            ``scan_clk`` at all flops and SRAM clock pins,    ``gwadar_swdp_capture.sdc``
+                                     each gate following its enable register           (release 1.1)
+=======  =============  ===========  ================================================  ==================================
+
+The capture constraints time every path between flops and SRAMs on ``scan_clk`` at 10 ns, in setup and hold, with the same uncertainty and derates as shift. The crossings between the functional clocks are paths of one clock in this mode and keep their full checks, with no exception. The stream, credit and scan pins carry the tester's budgets of shift mode (2.0 ns each way). The reset inputs keep their bound to the synchronizers' first stages, as in the other modes.
 
 SRAM views
 ----------

@@ -124,18 +124,18 @@ Port P is 0 to 3. Every minimum delay is 0 ps. Budgets count from the mean clock
      -
      - north
      -
-     - scan shift clock, 100 MHz
+     - test clock of shift and capture, 100 MHz
    * - ``scan_en``, ``test_mode``
      - in
      - none
      - north
-     - static
-     - 0 in functional mode, 1 in shift mode
+     - changed with ``scan_clk`` stopped
+     - both 0 in functional mode, see `Test modes`_
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
-     - ``scan_clk``
+     - ``rx_clkP`` (chains 0 to 3) or ``clk_core`` (4 to 7) in func, ``scan_clk`` in test
      - north
-     - 2.0 ns in shift mode
+     - as the port's stream in func, 2.0 ns in shift and capture
      - eight scan chains
 
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF.
@@ -422,3 +422,60 @@ Messages
 ~~~~~~~~
 
 A header-only broadcast message (Msg, routing 011) from port 0 is copied unchanged to ports 1, 2 and 3, in that order, each copy taking one P header credit. With TD set the copy keeps its digest beat. The configuration unit gathers PME_TO_Ack from ports 1, 2 and 3. When all three have arrived it sends one PME_TO_Ack (Fmt 001, Type 10101, message code 0x1B, Requester ID {captured bus number, 0, 0}, Tag 0, other fields zero) on port 0, and starts gathering again. A second PME_TO_Ack from a port before that counts once.
+
+Test modes
+----------
+
+``test_mode`` and ``scan_en`` select one of three modes. The fourth setting, ``test_mode`` 0 with ``scan_en`` 1, is not defined.
+
+=======  =============  ===========  =================================================  ==================================
+Mode     ``test_mode``  ``scan_en``  Clock at every flop and SRAM clock pin              Regional clock gates
+=======  =============  ===========  =================================================  ==================================
+func     0              0            ``clk_core`` or ``rx_clkP``, by domain              follow their enable registers
+shift    1              1            ``scan_clk``                                        held open
+capture  1              0            ``scan_clk``                                        follow their enable registers
+=======  =============  ===========  =================================================  ==================================
+
+In both test modes every clock mux passes ``scan_clk``, and the functional clock inputs are ignored. The receive clock feeds are padded so that ``scan_clk`` reaches every flop and SRAM clock pin within one window (305.1 to 342.3 ps after the pin at SS, 173.0 to 222.3 ps at FF, in the trunk report of run F6). Shift loads and unloads the eight chains. In capture every flop loads its functional next state. The enable registers of the five regional gates stand on the ungated branch, so they take every capture edge. A gate passes a capture edge when its enable register held 1 before that edge, and a region whose enable was 0 keeps its state, its SRAMs' read ports included. Each enable register takes its next state like any other flop, so a region stops or starts one edge after its enable changes, exactly as in functional mode.
+
+A pattern runs as follows:
+
+1. Shift: 2,966 edges of ``scan_clk`` load every chain, the length of the longest one, while the previous response is unloaded.
+2. ``scan_clk`` stops low, and ``scan_en`` falls.
+3. Capture: one or more edges of ``scan_clk`` at 100 MHz, with ``scan_en`` at 0.
+4. ``scan_clk`` stops low, and ``scan_en`` rises for the next load.
+
+Any number of capture edges may follow one load. Every path between flops and SRAMs is timed on ``scan_clk`` at 10 ns in setup and hold, the crossings between the functional clocks included, so consecutive capture edges behave as functional cycles with all five clocks equal. A two-flop synchronizer is then a fixed two-edge pipeline. Capture is not at speed: paths are only known to meet 10 ns, not 1 ns. Between the edges ``test_mode`` stays 1 and ``scan_en`` stays 0.
+
+Tester timing
+~~~~~~~~~~~~~
+
+As for every port of the block, the budgets count from the mean arrival of ``scan_clk`` at the registers, 322.3 ps after its pin at SS and 197.9 ps at FF in run F6 (the integration note gives these means). A tester that times against the pin adds that mean. Counted so, the stream, credit and scan inputs change at the earliest at the mean arrival and are stable from 2.0 ns after it until the next one, and the outputs are valid from 2.0 ns before the next mean arrival. The same budgets hold in shift.
+
+``scan_en`` reaches the SE pin of every flop and the test enable of every regional gate. It must change only while ``scan_clk`` is stopped low, at least one period (10 ns) after the last edge and at least one period before the next one. The gates' latches are open while the clock is low, so a gate follows the new value before its next edge without a glitch. Every mode holds ``scan_en`` constant, so its own delay is measured apart (``make scan-enable-delay``). On release 1.0's database it reaches the last of its 14,943 pins 1.88 ns after the pin at SS and 1.33 ns after it at FF, well inside the period on either side.
+
+Entering and leaving test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` drives the select of every clock mux, and a clock edge during its change can reach the flops as a short pulse. On entry, ``test_mode`` rises first, then ``scan_en`` rises with ``scan_clk`` stopped, and the first action is a full load, which overwrites every flop whatever such a pulse left. ``test_mode`` then stays 1 until the last unload. On exit, ``scan_en`` falls, ``scan_clk`` stops low, and ``test_mode`` falls. The block's state is then arbitrary, so ``rst_core_n`` must be held low for at least 8 cycles of every clock, with the clocks running, before any traffic.
+
+Resets in capture
+~~~~~~~~~~~~~~~~~
+
+Each reset input is a static input of the pattern. It is set while ``scan_clk`` is stopped, before ``scan_en`` falls, and held until after the last capture edge, and a pattern may hold any of them low. The reset synchronizers are on the chains, so a pattern can also assert a domain's synchronous reset through the loaded state of its synchronizer, with the reset input held high. The first stage takes the input at every edge, and the second stage drives the reset, active while it holds 0.
+
+========================  ============================  ==========================================
+Loaded (first, second)    Edges that sample the reset   Note
+========================  ============================  ==========================================
+1, 1                      none                          no reset
+1, 0                      the first                     a region closed at that edge is not reset
+0, 1                      the second                    a region closed at that edge is not reset
+0, 0                      the first and the second      every region is reset at the second edge
+========================  ============================  ==========================================
+
+A flop of the domain takes its reset value at an edge that samples the reset only if its region passes that edge, and flops without a reset load their next state as usual. The core reset synchronizer of ``clk_core`` resets the core domain, and the one in each receive domain resets that receive side, as ``rst_core_n`` does in each domain. The core domain's reset also sets every region's enable, so every gate is open at the edge after one that sampled it. A receive reset synchronizer flushes its port's receive side as ``rst_rxP_n`` does, and keeps the pointers and slots.
+
+SRAMs in capture
+~~~~~~~~~~~~~~~~
+
+The SRAM contents are not on the chains. On a capture edge an SRAM writes when its write enable is 1, and reads into its output register when its read enable is 1, with the enables, addresses and data present at that edge. The write clock is on the receive tree, which no gate stops. The read clock is on the port region's gated tree, so a region whose gate is closed at an edge does not read. The contents and the output register are unknown at the start of each pattern, so a read returns a known word only from an entry written earlier in the same pattern. A word written at the first capture edge is read into the output register at the second and captured by a flop at the third at the earliest. The loaded write pointer and read address both advance as in functional mode, so the two ports can meet on one entry at any capture edge, not only the first. The write clock then reaches the SRAM 2 to 18 ps before the read clock (run F6, at SS and FF), for which the SRAM view gives no figure, and the read data of such an edge is unknown. The pattern set must mask or avoid it.

@@ -329,9 +329,9 @@ Resets
 Test
 ----
 
-Synthesis maps flops without scan. Our own script swaps them to SDFH cells and stitches eight chains by location, one per receive domain and four in the core domain, so no chain crosses a clock. Chains invert, since SDFH has only QN, and none ends on a synchronizer's first stage. In functional mode ``test_mode`` and ``scan_en`` are held at 0. In shift mode both are held at 1 and ``scan_clk`` runs at 100 MHz. The flow's own constraints leave ``scan_en`` free, because OpenSTA passes no edge through an ICG whose test enable is held at 1.
+Synthesis maps flops without scan. Our own script swaps them to SDFH cells and stitches eight chains by location, one per receive domain and four in the core domain, so no chain crosses a clock. Chains invert, since SDFH has only QN, and none ends on a synchronizer's first stage. In functional mode ``test_mode`` and ``scan_en`` are held at 0. In shift mode both are held at 1 and ``scan_clk`` runs at 100 MHz. Capture mode, from release 1.1, holds ``test_mode`` at 1 and ``scan_en`` at 0: every flop loads its functional next state on ``scan_clk``, and each regional gate follows its enable register. The interface note gives the protocol. The flow's own constraints (``constraints/flow.sdc``) leave ``scan_en`` free, because OpenSTA passes no edge through an ICG whose test enable is held at 1. The sign-off constraints of shift hold it at 1, and the flow and sign-off both read the clock gates without that condition.
 
-The functional constraints hold ``test_mode``, so the flow's repairs never see its nets. The clock stage gives each clock mux its own buffer and select inverter, fed from the pin by repeaters at most 60 um apart along the scan clock feeds' path. In shift mode every register takes ``scan_clk``, so the crossings and the stream inputs become paths of one clock. The flow repairs their hold in a session of its own with the shift constraints, before the functional global route. Each ``scan_in`` gets a port buffer when the chains are stitched.
+The functional constraints hold ``test_mode``, so the flow's repairs never see its nets. The clock stage gives each clock mux its own buffer and select inverter, fed from the pin by repeaters at most 60 um apart along the scan clock feeds' path. In shift mode every register takes ``scan_clk``, so the crossings and the stream inputs become paths of one clock. The flow repairs their hold in a session of its own with the shift constraints, before the functional global route. Each ``scan_in`` gets a port buffer when the chains are stitched. Capture times the same paths on the same clock network, because a gate that passes an edge delays it as in shift, so this repair also serves capture. The capture ECO judges capture, ``func`` and ``shift`` again on the routed database and repairs what misses.
 
 Floorplan
 ---------

@@ -285,6 +285,7 @@ cell-mix-bad: $(FLOW_RESULTS)/$(MIX_STAGE).odb scripts/cell_mix.tcl tests/cases/
 HANDOFF = build/handoff
 HANDOFF_WORK = $(BUILD)/handoff
 HANDOFF_ODB = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS = $(FLOW_RESULTS)/6_final.gds
 HANDOFF_SPEF = $(HANDOFF)/gwadar_swdp.spef
 HANDOFF_RUN ?= not named
 HANDOFF_TCL = env HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) $(STAGE_TCL)
@@ -312,7 +313,7 @@ handoff-commit: handoff
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT) MANIFEST) handoff/
 
-$(HANDOFF)/gwadar_swdp.gds: $(FLOW_RESULTS)/6_final.gds
+$(HANDOFF)/gwadar_swdp.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
