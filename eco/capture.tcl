@@ -149,12 +149,8 @@ if {!$met} {
 }
 
 # FILL
-# Where no cell changed, release 1.0's database stands as it is, fill included.
-if {$total_added + $total_resized == 0} {
-  file copy -force $input $output
-  puts "Capture ECO: no cell changed, release 1.0's database stands"
-} else {
-  session fill flow/eco_fill.tcl [list ECO_INPUT $database ECO_OUTPUT $output]
-}
+# The fill goes back around whatever changed. Where no cell changed, it takes the same places and
+# names as before.
+session fill flow/eco_fill.tcl [list ECO_INPUT $database ECO_OUTPUT $output]
 puts "PASS capture ECO: capture, func and shift meet setup and hold at every corner after [expr {$round - 1}]\
   repair rounds, $total_added cells added, $total_resized resized, [expr {[clock seconds] - $start}] s"

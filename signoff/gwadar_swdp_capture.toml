@@ -10,13 +10,12 @@ odb = "build/flow/results/asap7/gwadar_swdp/capture/6_final.odb"
 gds = "build/flow/results/asap7/gwadar_swdp/capture/6_final.gds"
 
 # FROZEN START
-# Release 1.0's final database. The ECO adds buffers and changes sizes only. The filler cells are
-# removed before the new cells are legalized and placed again afterwards, around them.
+# Release 1.0's final database. The ECO adds buffers and changes sizes only. It removes the filler
+# cells ahead of the repair and places them again at the end. With no cell added they come back with
+# the same names in the same places, so no exception is listed.
 [frozen]
 start = "build/flow/results/asap7/gwadar_swdp/base/6_final.odb"
 keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["FILLER*"]
-reason = "filler cells are removed ahead of the repair and placed again around the new cells"
 
 # SRAM
 # The kit's behavioural model has other port names than the LEF, so the project's own model stands in.
@@ -115,8 +114,8 @@ reason = "the flops are swapped to scan flops at the floorplan and stitched afte
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
-modes = ["func"]
-reason = "asynchronous reset inputs, each entering its domain through a two-flop swdp_reset_sync"
+modes = ["func", "capture"]
+reason = "asynchronous reset inputs, each entering its domain through a two-flop swdp_reset_sync; in capture they are static inputs of the pattern and enter through the same synchronizers on scan_clk"
 
 [[crossing]]
 scheme = "synchroniser"
