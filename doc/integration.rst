@@ -1,7 +1,9 @@
 Gwadar-SWDP integration
 =======================
 
-The block is handed to chip integration as one flat macro, ``gwadar_swdp``. Every view comes from one routed database and one extraction. ``make handoff`` writes them to ``build/handoff``, and the views that an integrator reads as text are committed in ``handoff/`` with a manifest. The manifest names the run, the database with its checksum and the extraction, and gives a checksum for each view, so ``sha256sum -c MANIFEST`` in either folder checks the views that are present. The figures in this note come from run F6, the database of the committed views, unless another run is named. F6 is F4's database with 13 cells resized for setup by the ECO stage, and its trunk report gives F4's figures to the last digit.
+The block is handed to chip integration as one flat macro, ``gwadar_swdp``. Every view comes from one routed database and one extraction. ``make handoff`` writes them to ``build/handoff``, and the views that an integrator reads as text are committed in ``handoff/`` with a manifest. The manifest names the run, the database with its checksum and the extraction, and gives a checksum for each view, so ``sha256sum -c MANIFEST`` in either folder checks the views that are present. The figures in this note come from run F6, the database of the committed views, unless another run is named. F6 is F4's database with 13 cells resized for setup by the ECO stage, and its trunk report gives F4's figures to the last digit. Run F7 rebuilt F6's database byte for byte from a clean checkout.
+
+Release 1.1 adds the capture mode. Its ECO changed no cell of F6's database (runs/capture.rst), so every figure here holds for both releases. ``make handoff-capture`` writes 1.1's views to ``build/handoff_capture``, and ``handoff/capture/`` holds the committed ones with their own manifest. They equal 1.0's but for their first line, the trunk report's database and extraction checksums, and the capture constraints, ``gwadar_swdp_capture.sdc``, which only 1.1 has.
 
 Views
 -----
@@ -12,10 +14,11 @@ View                                               File                         
 layout                                             ``gwadar_swdp.gds``                                         no
 abstract                                           ``gwadar_swdp.lef``                                         yes
 timing models at SS and FF, for maximum delays     ``gwadar_swdp_SS.lib``, ``gwadar_swdp_FF.lib``              yes
-timing models at SS and FF, for minimum delays     ``gwadar_swdp_SS_early.lib``, ``gwadar_swdp_FF_early.lib``  not yet
+timing models at SS and FF, for minimum delays     ``gwadar_swdp_SS_early.lib``, ``gwadar_swdp_FF_early.lib``  yes
 netlist without supply pins, taps, fill or decaps  ``gwadar_swdp.v``                                           no
 parasitics, one file for both corners              ``gwadar_swdp.spef``                                        no
 constraints of the ``func`` and ``shift`` modes    ``gwadar_swdp_func.sdc``, ``gwadar_swdp_shift.sdc``         yes
+constraints of the capture mode, release 1.1 only  ``gwadar_swdp_capture.sdc``                                 yes
 clock trunk report                                 ``gwadar_swdp_trunk.txt``                                   yes
 checksums                                          ``MANIFEST``                                                yes
 =================================================  ==========================================================  =========
@@ -206,13 +209,13 @@ Reading and checking the views
 ------------------------------
 
 ``gwadar_swdp.lef``
-   Read after the kit's technology LEF. ``write_abstract_lef`` writes it from the final database, and ``rebuilt`` requires it to equal the one just built (F6: equal). In F6's GDS, sign-off's LVS found all 1,227 port labels on their pins. No top-level placer or router has read it.
+   Read after the kit's technology LEF. ``write_abstract_lef`` writes it from the final database, the keep-out is cut out of its obstructions on the cell layers and M1 to M5 (see Keep-out), and ``rebuilt`` requires it to equal the one just built. ``make keepout-check`` holds the hole to the database. In F6's GDS, sign-off's LVS found all 1,227 port labels on their pins. No top-level placer or router has read it.
 
 ``gwadar_swdp_SS.lib``, ``_SS_early.lib``, ``_FF.lib``, ``_FF_early.lib``
    SS is 0.63 V and 100 C, FF 0.77 V and 0 C. Read the late model of a corner with ``-max`` and the early one with ``-min``. ``model-check`` holds them to flat timing within 2 ps, and ``rebuilt`` to the built files within 1% (see Timing model). They contain no power data. The four models in ``handoff/`` come from F6's database.
 
-``gwadar_swdp_func.sdc``, ``gwadar_swdp_shift.sdc``
-   Read with the block's netlist and SPEF for flat timing. The reference registers and the exceptions name cells and pins inside the block, so these files do not apply to the timing models. ``rebuilt`` requires each to equal the built one. The models are built and checked under the functional file without its ``set_driving_cell`` lines. Sign-off times the sources in ``constraints/``, not these files, and no timer has read the shift file back.
+``gwadar_swdp_func.sdc``, ``gwadar_swdp_shift.sdc``, ``gwadar_swdp_capture.sdc``
+   Read with the block's netlist and SPEF for flat timing. The capture file is in ``handoff/capture/`` only. The reference registers and the exceptions name cells and pins inside the block, so these files do not apply to the timing models. ``rebuilt`` requires each to equal the built one. The models are built and checked under the functional file without its ``set_driving_cell`` lines. Sign-off times the sources in ``constraints/``, not these files, and no timer has read the shift file back.
 
 ``gwadar_swdp_trunk.txt``
    Plain text, one table for each kind of figure, written from four sessions of ``scripts/trunk_report.tcl`` on the views' SPEF. ``rebuilt`` requires it to equal the built one, and ``make trunk-report-bad`` shows the script failing with the port 2 gate moved.

@@ -193,3 +193,36 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - 99,158
      - 13,692
      - fourth_pass.rst
+   * - F7
+     - ``make signoff`` in a clean clone of bd4be89 (12 threads) up to the GDS; views, sign-off and own checks at 49f5c74 (8 threads)
+     - GDS, hand-off views, full sign-off run (SIGNOFF PASS); release 1.0 confirmed
+     - 5.04 (func SS)
+     - 0.0
+     - 5.23 (shift FF)
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 99,158
+     - 13,692
+     - capture.rst
+   * - X1
+     - capture ECO on a copy of F6's clone, 5202a18 to 2195bc3 (8 threads)
+     - capture ECO, finish, GDS, views; sign-off of the first ECO database (failed frozen, crossings and record)
+     - 5.04 (func SS)
+     - 0.0
+     - 5.23 (capture and shift FF)
+     - 0
+     - 0 DRC markers, LVS clean
+     - 99,158
+     - 13,692
+     - capture.rst
+   * - X2
+     - capture ECO in F7's clone at 49f5c74 (8 threads)
+     - capture ECO, finish, GDS, views, capture sign-off run (SIGNOFF PASS, frozen passing); release 1.1
+     - 5.04 (func SS); capture +793 (reset bound)
+     - 0.0
+     - 5.23 (capture and shift FF)
+     - 0
+     - 0 DRC markers, LVS clean
+     - 99,158
+     - 13,692
+     - capture.rst

@@ -4,42 +4,49 @@ Gwadar-SWDP is the cut-through datapath of a 16-lane, four-port PCIe Gen5 switch
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run F6, the database of release 1.0, with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin down M7 to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run P3 are doc/images/placement.png and density.png.
+The picture is the routed layout of run F6, the database of both releases, with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin down M7 to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run P3 are doc/images/placement.png and density.png.
 
 ## Status
 
-Release 1.0 is the database of run F6. Its sign-off run, `signoff run` with every check in both modes, ended `SIGNOFF PASS gwadar_swdp: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` at commit 79cb7a0, and every own check passed on the same database. signoff/pending is empty. The lock check was not applicable there only because the run's clone stood outside the folder of the locked files. `signoff run --release` on the same database and commit, with the locked files beside the clone, ended `SIGNOFF PASS gwadar_swdp: 30 passed; not applicable: frozen, antenna, levels, faults`, the lock and record checks passing among them.
+Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. The capture ECO (`make capture-eco`) judged capture, `func` and `shift` at SS, TT and FF on 1.0's routed database and found every mode met before any repair, so it added and resized no cell (runs/capture.rst): 1.0's hold repair in `shift` had already mended every short path of capture, which runs on the same clock network. Both releases were signed off at commit 49f5c74 in one clone:
 
-How F6 was built (runs/fourth_pass.rst):
+- Run F7 was `make signoff` in a clean clone of bd4be89, release 1.0's last commit, from synthesis to the GDS in 3 h 22 min at 12 threads. Its final database equals F6's byte for byte. The clone was then brought forward to 49f5c74, which changes no input of any stage up to the GDS, and `make signoff` there built 1.0's views and ran its sign-off: `SIGNOFF PASS gwadar_swdp: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with every own check passing.
+- Run X2, beside it in the same clone, was `make signoff-capture`: the capture ECO on F7's final database, its views and its sign-off, `SIGNOFF PASS gwadar_swdp_capture: 30 passed; not applicable: antenna, levels, faults, record`, with `frozen` passing (0 changes in logic, placement, clock tree, pins, pin order and outline) and capture, `func` and `shift` timed at SS, TT and FF. Every own check passed on the ECO's database.
 
-- Run F5 was one `make signoff` in a clean clone of commit 797bb73, from synthesis on. It repeated run F4 exactly: the final database of both has the same checksum. Its sign-off failed only slack, -0.97 ps at SS on two endpoints from `tx3_ready`, which the ECO stage had read at +1.77 ps because its port budgets took another reference register.
-- Commit 4fc5585 made the ECO stage repair setup under a floor of 3 ps. F6 ran `make signoff` again in a copy of F5's clone at that commit: make redid the ECO stage from F5's detailed route and every stage after it. The ECO stage resized 13 cells for setup and added 31 hold buffers, as in F5. That make was stopped as the sign-off command started, because the committed views were still F5's.
-- The new timing models and trunk report were committed (79cb7a0), and `make signoff` at that commit, with every stage up to date, ran the sign-off command and the own checks on the same database.
+Release 1.0 is the database of run F6 (F7 repeated it), and its views are in `handoff/`. Release 1.1 is the database of run X2 (run X1 made the same one), and its views are in `handoff/capture/`. signoff/pending is empty.
 
-F6 is therefore not one uninterrupted `make signoff` on a clean checkout of one commit. Between 797bb73 and the release commit, the only change to an input of any flow stage is the ECO stage's repair floor, and F4 and F5 showed that the stages before it repeat byte for byte at 12 threads. A confirming `make signoff` and `make handoff` on a clean checkout of the release commit (about four hours at 12 threads) has not been run (Open items).
+What release 1.1 adds to 1.0:
+
+- capture mode (`test_mode` 1, `scan_en` 0) in the interface note (section Test modes) and the integration note, with `constraints/capture.sdc`, reviewed case by case (doc/design_review.rst, DR-23 to DR-43);
+- the capture ECO in `eco/`, its own sign-off configuration `signoff/gwadar_swdp_capture.toml` with a `[frozen]` table on 1.0's final database, and its views in `handoff/capture/`;
+- the keep-out cut out of the abstract's obstructions on the cell layers and M1 to M5, in both releases' LEF, with `make keepout-check`;
+- CI's early check of the capture constraints, and `make scan-enable-delay`.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, F6 (79cb7a0) |
+| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, F7 (49f5c74) |
 | cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | same |
-| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 86.7%, 95% | sign-off mutants check, F6 |
-| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F6 |
-| setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +5.0 ps (`func` SS), hold +5.2 ps (`shift` FF) | sign-off slack check, F6 |
-| each `txP_ready` path at SS | +9.7 to +17.6 ps over the four ports (port 3: +12.7 ps) | F6, `make ready-slack` on sign-off's SS extraction |
-| port registers near their clock's mean (the command's rule) | pass; at most 20.4 ps from the mean | sign-off clocks check; trunk report, F6 |
-| routing on M1 to M7, no router marker, DRC, LVS | nothing above M7, 0 router markers, 0 DRC markers in the 63 windows drawn, LVS clean | sign-off routing, drc and lvs checks, F6 |
-| static IR drop at most 2% per rail, 3 mW per SRAM | 1.88% VDD, 1.39% VSS at 113.6 mW | sign-off ir check, F6 |
-| slew and capacitance limits, a buffer at every port | pass | sign-off electrical check, F6 |
-| netlist equal to the RTL | pass (6 of 46,816 points on random cycles) | sign-off rtl check, F6 |
-| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 139.8 to 140.0 ps at SS, within 0.2 ps | F6, trunk report (handoff/gwadar_swdp_trunk.txt) |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 86.7%, 95% | sign-off mutants check, F7 |
+| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F7 |
+| setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +5.0 ps (`func` SS), hold +5.2 ps (`shift` FF) | sign-off slack check, F7 |
+| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | hold +5.2 ps at FF (+9.9 ps at SS and TT), setup +793 ps (the reset bound); the crossings kept their full checks | capture sign-off slack check, X2 (49f5c74) |
+| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass; 0 cells added, 0 resized, in 0 repair rounds | capture sign-off frozen check, X2 |
+| each `txP_ready` path at SS | +9.7 to +17.6 ps over the four ports (port 3: +12.7 ps) | F6, `make ready-slack` on sign-off's SS extraction (F7 has the same database) |
+| port registers near their clock's mean (the command's rule) | pass; at most 20.4 ps from the mean | sign-off clocks check; trunk report, F7 |
+| routing on M1 to M7, no router marker, DRC, LVS | nothing above M7, 0 router markers, 0 DRC markers in the 63 windows drawn, LVS clean | sign-off routing, drc and lvs checks, F7 |
+| static IR drop at most 2% per rail, 3 mW per SRAM | 1.88% VDD, 1.39% VSS at 113.6 mW | sign-off ir check, F7 |
+| slew and capacitance limits, a buffer at every port | pass | sign-off electrical check, F7 |
+| netlist equal to the RTL | pass (6 of 46,816 points on random cycles) | sign-off rtl check, F7 |
+| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 139.8 to 140.0 ps at SS, within 0.2 ps | F7, trunk report (handoff/gwadar_swdp_trunk.txt) |
 | insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 294.5 to 330.9 / 36.4 ps, receive clocks at most 189.7 / 23.8 ps at SS; at FF 217.2 / 37.8 ps | same report |
 | the same for `scan_clk` in `shift` | 305.1 to 342.3 / 37.2 ps at SS, 173.0 to 222.3 / 49.3 ps at FF | same report |
-| at least 80% of `clk_core` flops behind a regional gate | 89.6% (10,637 of 11,870) | F6, final database |
-| SLVT at most 35% of cells | 8.2% of 99,158 cells | F6, final database |
-| scan shift through every chain, no control output unknown after reset | pass (14,938 flops, 8 chains), pass (24 of 24 outputs known) | F6, final netlist |
-| timing models within 2 ps of flat timing (own check) | pass, 0 of 96 group figures over; clock-to-output within 0.30 ps | F6, `make model-check` |
-| outline 1.4:1 at 52% starting utilization, die at most 29,600 um2 | 201.20 x 143.10 um core, die 203.36 x 145.26 um (29,541 um2, 1.400:1) | F6 |
-| about 92,000 synthesized cells (the specification's 46,000 corrected at the first synthesis) | 91,659 synthesized; 99,158 after routing | F6 |
+| at least 80% of `clk_core` flops behind a regional gate | 89.6% (10,637 of 11,870) | F7, final database |
+| SLVT at most 35% of cells | 8.2% of 99,158 cells | F7, final database |
+| scan shift through every chain, no control output unknown after reset | pass (14,938 flops, 8 chains), pass (24 of 24 outputs known) | F7, final netlist |
+| timing models within 2 ps of flat timing (own check) | pass, 0 of 96 group figures over; clock-to-output within 0.30 ps | F7, `make model-check` |
+| the keep-out free of cells and of M1 to M5, and open in the abstract there | pass: no shape on the device layers, M1 to M5 or V0 to V4 inside it; the abstract's hole equals the placement blockage | `make keepout-check`, F7 and X2 |
+| outline 1.4:1 at 52% starting utilization, die at most 29,600 um2 | 201.20 x 143.10 um core, die 203.36 x 145.26 um (29,541 um2, 1.400:1) | F7 |
+| about 92,000 synthesized cells (the specification's 46,000 corrected at the first synthesis) | 91,659 synthesized; 99,158 after routing | F7 |
 | protocol models finish without error in five minutes | 105 s and 92 s, no error | runs/model_checking.rst |
 
 The cell count is twice the requirements' estimate. The first synthesis showed 15,500 flip-flops. The plan's estimate counted about 5,700 core flip-flops and left out the holding entries and the receive side, and most of the difference is in the 4-beat holding entries, the header slots and the skid buffers that the specification needs (runs/first_synthesis.rst). `DESC_ENTRIES` is therefore 7, the smallest count that keeps full rate at 64-byte payloads. The locked size setting is 92,000 cells.
@@ -50,7 +57,7 @@ The SRAM views are typical only, so every figure on a path through an SRAM is an
 
 Flat timing across a hierarchy does not apply: the design is one flat level.
 
-CI (`make ci`) stops at global placement. `.ci/run` in a clean clone of commit 8e66872 passed in 28 min 6 s while the release sign-off run shared the machine; the clean-clone run before it, on an otherwise idle machine, took 20 min 26 s, against the 20-minute aim. Global placement alone takes 12 to 13 minutes of its critical path, and the placement settings that would shorten it change the placement.
+CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of commit 391e9c5 passed in 32 min 54 s while run F7's detailed route and a capture sign-off run shared the machine; on an otherwise idle machine, a clean-clone run of release 1.0 took 20 min 26 s, against the 20-minute aim. Global placement alone takes 12 to 13 minutes of its critical path, and the placement settings that would shorten it change the placement.
 
 ## RTL freeze
 
@@ -66,12 +73,13 @@ Changes after the freeze:
 
 signoff/pending is empty. Still open:
 
-- No `make signoff` has run on a clean checkout of the release commit (Status). The next step is that run and `make handoff` beside it; both must end as F6 did.
-- The drc check draws 63 of the die's 315 windows in each run. Runs F3 (twice, with another seed), F5 and F6 found no marker in theirs; the other windows were not drawn.
+- No simulation exercises the capture protocol (DR-43 in doc/design_review.rst). Its gate, reset and SRAM cases rest on the interface note and on timing.
+- The capture ECO's repair, incremental route and fill around new cells were not exercised, because nothing in capture needed repair. They are the flow's own ECO steps, which F4 to F7 ran.
+- The drc check draws 63 of the die's 315 windows in each run. Runs F3 (twice, with another seed), F5, F6 and the capture runs found no marker in theirs; the other windows were not drawn.
 - The port budgets count from a reference register chosen at the clock's mean arrival, and a small change moves that choice: the 13 resized cells of F6 moved the `clk_core` reference from a port 1 register at 339.7 ps to a credit-input register at 336.8 ps, and every `txP_ready` figure by 2.8 ps. The ECO stage's floor of 3 ps covers one such step.
-- In shift mode the capture cycle (`scan_en` low, `test_mode` high) is not constrained or timed; only shift is.
-- The ECO stage's router stopped on `DRT-1231` at an unchanged scan flop's `SE` pin in F4, F5 and F6. Routing that net again from new guides served each time; why the pin lost its access was not found.
-- In F6's clock trim the SRAM clock pins stay 3.8 to 14.9 ps after the middle of their trees' registers, because their buffers are already the fastest flavour, and the scan feeds of ports 1 to 3 end 2.8 to 7.6 ps short of their targets; both leave insertion and skew inside the targets.
+- The ECO stage's router stopped on `DRT-1231` at an unchanged scan flop's `SE` pin in F4, F5, F6 and F7. Routing that net again from new guides served each time; why the pin lost its access was not found. The capture ECO routed nothing and did not meet it.
+- In the clock trim the SRAM clock pins stay 3.8 to 14.9 ps after the middle of their trees' registers, because their buffers are already the fastest flavour, and the scan feeds of ports 1 to 3 end 2.8 to 7.6 ps short of their targets; both leave insertion and skew inside the targets.
+- The block leaves no layer free over the keep-out for the monitor's connections: M6 to M9 stay obstructed there, and the specification does not say how the monitor is wired (doc/integration.rst).
 - `VENDOR_ID` and `DEVICE_ID` are parameters of the configuration unit that the hardened top does not pass on, so the block answers 16'h0000 for both (doc/interface.rst).
 
 ## Layout of the repository
@@ -81,13 +89,14 @@ signoff/pending is empty. Still open:
 | `rtl/` | SystemVerilog RTL, one module per file, top `gwadar_swdp`; `rtl/sim/` holds the SRAM simulation model |
 | `tb/` | self-checking testbench, twelve runs; `tb/gate/` holds the two gate-level benches |
 | `model/` | Python reference model and its tests; `model/murphi/` holds the two protocol models |
-| `constraints/` | SDC for the `func` and `shift` modes, the flow's own, and the crossing exceptions |
+| `constraints/` | SDC for the `func`, `shift` and capture modes, the flow's own, and the crossing exceptions |
+| `eco/` | the capture ECO of release 1.1 and its make rules |
 | `flow/` | ORFS configuration, floorplan generator, grid, scan swap and stitch, clock trunk, scan clock feeds, transmit ready trees, clock stage, global route, the ECO stage with its clock trim, hand-off views, make rules |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of release 1.0 and of the capture ECO, and the locked limits |
 | `doc/` | specification, interface, integration note, design review, verification |
-| `handoff/` | the hand-off views read as text (abstract LEF, late and early timing models at SS and FF, each mode's SDC, trunk report) and their manifest, generated by `make handoff` |
+| `handoff/` | the hand-off views read as text (abstract LEF, late and early timing models at SS and FF, each mode's SDC, trunk report) and their manifest, generated by `make handoff`; `handoff/capture/` holds release 1.1's, with the capture SDC |
 | `runs/` | table of runs and the records of runs that decided something |
-| `scripts/` | the project's own checks on the layout: floorplan, gated share, trunk report and its document, trunk layers, cell mix, timing model, netlist writer, scan shift and reset runs |
+| `scripts/` | the project's own checks on the layout: floorplan, gated share, trunk report and its document, trunk layers, cell mix, timing model, keep-out, netlist writer, scan shift and reset runs, and the scan enable report |
 | `tests/cases/` | test inputs written here (generated cases, and the failing case of each own check) |
 
 ## Tools
@@ -98,7 +107,7 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the reference model tests and `signoff run --only lock,design,bench,mutants,coverage` run beside the flow through global placement, on half of the cores each. The flow checks, `signoff run --early`, the floorplan and gated-share checks and the four-state reset run then judge the global placement database side by side, each with its failing case |
+| `make ci` | the test command: the reference model tests and `signoff run --only lock,design,bench,mutants,coverage` run beside the flow through global placement, on half of the cores each. The flow checks, `signoff run --early` with both configurations (the capture constraints too), the floorplan and gated-share checks and the four-state reset run then judge the global placement database side by side, each with its failing case |
 | `make bench`, `make coverage` | sign-off's design and bench checks, or its coverage check, alone |
 | `make place` | synthesis, floorplan, global placement (`make global-place`, where CI stops) and resizing with detailed placement in `build/flow`, each stage redone only when its inputs change |
 | `make check-flow`, `make check-floorplan` | CI's checks on `3_3_place_gp.odb`; `CHECK_STAGE=3_place` holds the legal database to them, with check_placement and the cells in the keep-out |
@@ -111,6 +120,10 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | `make scan-shift`, `make reset-xsim` | the scan shift run through all eight chains and the four-state reset run, on the final netlist (`NETLIST_ODB=` for another) |
 | `make gated-share`, `make cell-mix` | the gated share of `clk_core` flops, and the SLVT share and utilization |
 | `make pictures`, `make pictures-final` | the placement and density pictures, and the routed layout and clock nets |
+| `make capture-eco` | release 1.1: the capture ECO on a copy of `6_final.odb` (each mode judged and repaired in a session of its own, routing of the changes, fill), then finish and GDS as the flow variant `capture`; `make capture-eco-bad` must fail with one hold buffer bypassed |
+| `make signoff-capture` | release 1.1: the ECO, its views in `build/handoff_capture`, `signoff run signoff/gwadar_swdp_capture.toml` (three modes, `[frozen]` on 1.0's database) and the own checks on the ECO's database; `make handoff-capture-commit` copies the text views into `handoff/capture/` |
+| `make keepout-check` | the abstract's hole against the DEF's placement blockage, and no shape inside the keep-out on the device layers, M1 to M5 or V0 to V4 of the GDS (`KEEPOUT_STAGE=capture`, `KEEPOUT_LEF=` for release 1.1) |
+| `make scan-enable-delay` | the arrival of `scan_en` at every SE pin at SS and FF, a report with no verdict |
 | `make model` | both Murphi models (outside CI, a few minutes) |
 
-Each own check has a rule with `-bad` appended that must fail on its case in `tests/cases`, and the ECO stage has `make eco-bad`, which must fail with no repair round.
+Each own check has a rule with `-bad` appended that must fail on its case in `tests/cases`, the ECO stage has `make eco-bad`, which must fail with no repair round, and the capture ECO has `make capture-eco-bad`.
