@@ -59,7 +59,7 @@ First review
      - Port registers were held within 30 ps of their own mean, but the sign-off rule takes the mean over all registers of the clock and allows 50 ps. Far transmit registers then fail while the plan passes.
      - minor
      - Port registers are held within 50 ps of the clock's mean over all its registers at every corner, and budgets use ``at_mean_arrival``.
-     - trunk report (``make trunk-report``, first on run X1) and the sign-off clocks check on the routed database
+     - trunk report (``make trunk-report``, first on run X2) and the sign-off clocks check on the routed database
    * - DR-10
      - Each entry costs about 1,500 cells, not 1,000, and hold buffers add about 6,000 cells after synthesis, so a synthesis aimed at 46,000 places 52,000.
      - minor
@@ -69,7 +69,7 @@ First review
      - With a 1.0 ns bound, one Gray bit arriving at 1.0 ns and the next change at 0.05 ns, plus 80 ps launch skew, are 1.03 ns apart, so a pointer can be sampled torn.
      - minor
      - Gray buses are bounded at 0.8 ns, and the trunk report gives each bus's skew.
-     - constraints; trunk report (Gray bus launch skew 4.9 ps at most on run X1)
+     - constraints; trunk report (Gray bus launch skew 4.9 ps at most on run X2)
    * - DR-12
      - A credit update in the first cycle after the core reset ends arrives before the synchronized reset releases and is lost.
      - minor
@@ -172,12 +172,12 @@ Capture mode was added after release 1.0. Its protocol in the interface note and
      - A gate closing in capture: its enable register is loaded 1 with next state 0. The latch, open while the clock is low, holds 1 at the first edge, the region takes that edge, the enable takes 0 behind the gate's clock pin, and the second edge is stopped without a partial pulse.
      - none
      - none needed
-     - capture timing in sign-off (gating checks), run X1
+     - capture timing in sign-off (gating checks), run X2
    * - DR-24
      - A gate opening in capture: enable loaded 0 with next state 1. The region keeps its loaded state at the first edge and takes the second. Loaded states may break functional invariants (a duplicate enable of 1 beside an enable of 0), which the protocol does not exclude.
      - none
      - none needed
-     - capture timing in sign-off, run X1
+     - capture timing in sign-off, run X2
    * - DR-25
      - A core reset synchronizer loaded (1, 0) resets only at the first edge, so a region whose gate is closed there is never reset, and (0, 1) resets at the second edge only. The text claimed every gate open from the second edge.
      - moderate
@@ -192,7 +192,7 @@ Capture mode was added after release 1.0. Its protocol in the interface note and
      - Holding every reset input high through every pattern leaves stuck-at faults on the five reset pins and their nets unobserved, and "held high" contradicted "changed with the clock stopped".
      - minor
      - Each reset input is a static input of the pattern, set before ``scan_en`` falls and held until after the last capture edge, and may be held low. The constraints stay as they are.
-     - interface note, Resets in capture; capture timing, run X1
+     - interface note, Resets in capture; capture timing, run X2
    * - DR-28
      - A word written at the first capture edge: the read enable and address at the second edge come from the core logic, not from the load, and the read clock is on the gated tree, so a closed region reads nothing. At least three edges are needed to see the word in a flop.
      - minor
@@ -207,22 +207,22 @@ Capture mode was added after release 1.0. Its protocol in the interface note and
      - ``scan_en`` falling or rising against the gates' latches and the SE pins, with the clock stopped low: no glitch. A change while the clock is high or near an edge could split flops between SI and D.
      - none
      - none needed; the protocol keeps one period either side
-     - ``make scan-enable-delay``, run X1
+     - ``make scan-enable-delay``, run X2
    * - DR-31
      - Every mode holds ``scan_en`` by case analysis, so its delay to about 15,000 SE pins is timed nowhere, while the port table called it static.
      - minor
      - ``make scan-enable-delay`` reports its arrival at every SE pin at SS and FF, and the port table says it changes with ``scan_clk`` stopped.
-     - ``make scan-enable-delay``, run X1
+     - ``make scan-enable-delay``, run X2
    * - DR-32
      - With the receive trees 140 ps ahead of the core trees on ``scan_clk``, the Gray pointers and header slots into the core would miss hold in capture, since func excepts their hold.
      - serious as written, none on the layout
      - The 140 ps was the functional offset. The receive feeds are padded so that ``scan_clk`` reaches every sink within 37.2 ps at SS and 49.3 ps at FF, and the flow repairs these paths' hold in shift, on the same clock network. The note now gives the window.
-     - trunk report of F6 (shift columns); capture hold at every corner in sign-off, run X1
+     - trunk report of F6 (shift columns); capture hold at every corner in sign-off, run X2
    * - DR-33
      - ``scan_clk`` skew with SRAM pins and the port-register rule in both test modes, on the same 140 ps offset.
      - none on the layout
      - none needed
-     - trunk report of F6; sign-off clocks check in shift and capture, run X1
+     - trunk report of F6; sign-off clocks check in shift and capture, run X2
    * - DR-34
      - The tester's timing was given from the ``scan_clk`` pin while the constraints count from the mean register arrival, about 0.3 ns later, so input hold and output setup were read 0.3 ns apart.
      - moderate
@@ -237,7 +237,7 @@ Capture mode was added after release 1.0. Its protocol in the interface note and
      - Gray pointer synchronizers in capture with all clocks equal become fixed two-edge pipelines; no value reconverges.
      - none
      - none needed
-     - capture timing, run X1
+     - capture timing, run X2
    * - DR-37
      - The number of capture edges after one load.
      - none
@@ -247,12 +247,12 @@ Capture mode was added after release 1.0. Its protocol in the interface note and
      - The reset inputs' bound and hold exception in capture match a static input.
      - none
      - none needed
-     - capture timing and the sign-off exceptions check, run X1
+     - capture timing and the sign-off exceptions check, run X2
    * - DR-39
      - Capture appeared in neither the plan nor the sign-off configuration, and crossings.sdc names clocks that capture lacks.
      - moderate
      - The specification's test section names capture. The capture sign-off configuration has three modes, and capture reads its own constraints alone.
-     - ``make signoff-capture``, run X1; CI's early check of the capture constraints
+     - ``make signoff-capture``, run X2; CI's early check of the capture constraints
    * - DR-40
      - The port table gave the scan pins' budgets for shift only and called ``scan_clk`` the shift clock.
      - minor
