@@ -134,7 +134,7 @@ It reaches all 14,943 pins (14,938 flops and the five gates) within 1.9 ns, so t
 CI
 --
 
-CI now reads the capture constraints on the global placement database too (``make early-capture``, ``signoff run --early`` with the capture configuration). On a clean clone of 391e9c5, ``.ci/run`` passed in 1,974 s (32.9 min), while F7's detailed route and X1's sign-off shared the machine::
+CI now reads the capture constraints on the global placement database too (``make early-capture``, ``signoff run --early`` with the capture configuration). On a clean clone of 49f5c74 and an otherwise idle machine, ``.ci/run`` passed in 1,382 s (23.0 min, against 20 min 26 s for release 1.0). On a clean clone of 391e9c5 it passed in 1,974 s (32.9 min), while F7's detailed route and X1's sign-off shared the machine::
 
     SIGNOFF PARTIAL gwadar_swdp_capture (not signed off): 5 passed; not run: ...
     function checks ended after 506 s

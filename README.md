@@ -57,7 +57,7 @@ The SRAM views are typical only, so every figure on a path through an SRAM is an
 
 Flat timing across a hierarchy does not apply: the design is one flat level.
 
-CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of commit 391e9c5 passed in 32 min 54 s while run F7's detailed route and a capture sign-off run shared the machine; on an otherwise idle machine, a clean-clone run of release 1.0 took 20 min 26 s, against the 20-minute aim. Global placement alone takes 12 to 13 minutes of its critical path, and the placement settings that would shorten it change the placement.
+CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of commit 49f5c74 passed in 23 min 2 s on an otherwise idle machine, against the 20-minute aim (release 1.0's took 20 min 26 s); a clean clone of 391e9c5 took 32 min 54 s while run F7's detailed route and a capture sign-off run shared the machine. Global placement alone takes 12 to 13 minutes of its critical path, and the placement settings that would shorten it change the placement.
 
 ## RTL freeze
 
