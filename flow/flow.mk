@@ -214,11 +214,13 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(BUILD)/settings/rou
 ECO_ROUNDS ?= 3
 ECO_TCL = flow/eco.tcl flow/eco_extract.tcl flow/clock_trim.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_release.tcl \
 	flow/eco_fill.tcl
-ECO_ENV = env ECO_INPUT=$(FLOW_RESULTS)/5_2_route.odb OPENROAD=$(OPENROAD) FLOW_THREADS=$(FLOW_THREADS) \
+# The ECO stage starts from the detailed route, or from a later database that a variant names.
+ECO_SOURCE ?= 5_2_route
+ECO_ENV = env ECO_INPUT=$(FLOW_RESULTS)/$(ECO_SOURCE).odb OPENROAD=$(OPENROAD) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(DONT_USE)" \
 	ECO_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')"
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(ECO_TCL) flow/corners.tcl constraints/func.sdc \
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/$(ECO_SOURCE).odb $(ECO_TCL) flow/corners.tcl constraints/func.sdc \
 		constraints/crossings.sdc constraints/shift.sdc
 	rm -rf $(BUILD)/eco
 	$(ECO_ENV) ECO_OUTPUT=$@ ECO_WORK=$(BUILD)/eco ECO_REPORTS=$(BUILD)/reports ECO_ROUNDS=$(ECO_ROUNDS) \

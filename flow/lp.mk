@@ -7,7 +7,7 @@ LP_RESULTS = $(LP_BUILD)/results/asap7/gwadar_swdp/lp
 LP_BASE_STAT = build/flow/reports/asap7/gwadar_swdp/base/synth_stat.txt
 LP_VARS = FLOW_VARIANT=lp BUILD=$(LP_BUILD) FLOW_CONFIG=flow/config_lp.mk CTS_SCRIPT=flow/cts_lp.tcl \
 	FLOORPLAN_STAT=$(LP_BASE_STAT) FLOORPLAN_INPUTS=$(LP_BASE_STAT) SYNTH_INPUTS="flow/synth_lp.tcl flow/lp_gates.txt" \
-	HANDOFF=build/handoff_lp HANDOFF_WORK=$(LP_BUILD)/handoff EARLY_CONFIG=signoff/gwadar_swdp_lp.toml
+	HANDOFF=build/handoff_lp HANDOFF_WORK=$(LP_BUILD)/handoff EARLY_CONFIG=signoff/gwadar_swdp_lp.toml ECO_SOURCE=5_2_slew
 LP = $(MAKE) --no-print-directory $(LP_VARS)
 
 .PHONY: lp-census ci-lp
@@ -24,6 +24,23 @@ lp-%:
 # Release 1.0's synthesis gives the outline.
 $(LP_BASE_STAT):
 	$(MAKE) --no-print-directory FLOW_VARIANT=base BUILD=build/flow FLOW_CONFIG=flow/config.mk SYNTH_INPUTS= synth
+
+# SLEW REPAIR ON THE ROUTED DATABASE
+# Between the detailed route and the ECO stage: slew and capacitance repaired on the routed database's
+# extraction, with a margin of 20%, and the changed nets routed (flow/slew_lp.tcl).
+SLEW_MARGIN ?= 20
+$(FLOW_RESULTS)/5_2_slew.odb: $(FLOW_RESULTS)/5_2_route.odb flow/slew_lp.tcl flow/eco_route.tcl flow/corners.tcl \
+		constraints/func.sdc constraints/crossings.sdc
+	rm -rf $(BUILD)/slew
+	@mkdir -p $(BUILD)/slew
+	env SLEW_INPUT=$< SLEW_SPEF=$(BUILD)/slew/routed.spef SLEW_OUTPUT=$(BUILD)/slew/repaired.odb SLEW_MARGIN=$(SLEW_MARGIN) \
+		$(STAGE_TCL) flow/slew_lp.tcl > $(BUILD)/slew/repair.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD)/slew/repair.log | tail -30; exit 1; }
+	@grep "FLW-089[1-5]" $(BUILD)/slew/repair.log
+	env ECO_ROUND=slew ECO_INPUT=$(BUILD)/slew/repaired.odb ECO_OUTPUT=$(BUILD)/slew/routed.odb ECO_STATUS=$(BUILD)/slew/route.status \
+		ECO_REPORTS=$(BUILD)/slew $(STAGE_TCL) flow/eco_route.tcl > $(BUILD)/slew/route.log 2>&1 \
+		|| { tail -30 $(BUILD)/slew/route.log; exit 1; }
+	grep -q "^violations 0$$" $(BUILD)/slew/route.status || { echo "FAIL slew repair: $$(cat $(BUILD)/slew/route.status) ($(BUILD)/slew/eco_slew_drc.rpt)"; exit 1; }
+	cp $(BUILD)/slew/routed.odb $@
 
 # LOAD-ENABLE CENSUS
 # Synthesis with every group that has a load enable behind a gate of its own, then the workload on
