@@ -29,10 +29,12 @@ $(LP_BASE_STAT):
 # Between the detailed route and the ECO stage: slew and capacitance repaired on the routed database's
 # extraction, with a margin of 20%, and the changed nets routed (flow/slew_lp.tcl).
 SLEW_MARGIN ?= 20
-$(FLOW_RESULTS)/5_2_slew.odb: $(FLOW_RESULTS)/5_2_route.odb flow/slew_lp.tcl flow/eco_route.tcl flow/corners.tcl \
+$(FLOW_RESULTS)/5_2_slew.odb: $(FLOW_RESULTS)/5_2_route.odb flow/slew_lp.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/corners.tcl \
 		constraints/func.sdc constraints/crossings.sdc
 	rm -rf $(BUILD)/slew
 	@mkdir -p $(BUILD)/slew
+	env ECO_INPUT=$< ECO_SPEF=$(BUILD)/slew/routed.spef $(STAGE_TCL) flow/eco_extract.tcl > $(BUILD)/slew/extract.log 2>&1 \
+		|| { tail -30 $(BUILD)/slew/extract.log; exit 1; }
 	env SLEW_INPUT=$< SLEW_SPEF=$(BUILD)/slew/routed.spef SLEW_OUTPUT=$(BUILD)/slew/repaired.odb SLEW_MARGIN=$(SLEW_MARGIN) \
 		$(STAGE_TCL) flow/slew_lp.tcl > $(BUILD)/slew/repair.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD)/slew/repair.log | tail -30; exit 1; }
 	@grep "FLW-089[1-5]" $(BUILD)/slew/repair.log

@@ -10,19 +10,9 @@ source flow/corners.tcl
 read_db $::env(SLEW_INPUT)
 set block [ord::get_db_block]
 
-# EXTRACTION, as the ECO stage makes it
-set rc_file [open $platform/setRC.tcl]
-set vias [regexp -all -inline {set_layer_rc -via (V\d) -resistance (\S+)} [read $rc_file]]
-close $rc_file
-if {[llength $vias] == 0} {
-  utl::error FLW 890 "No via resistance found in $platform/setRC.tcl"
-}
-foreach {line layer kilohms} $vias {
-  [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(SLEW_SPEF)
+# The extraction comes from a session of its own (flow/eco_extract.tcl), as in the ECO stage. Made in
+# this session, it left the database's wires in a state that the detailed router read as 2.5 million
+# violations before it crashed (run L5).
 
 # DESIGN ON THE EXTRACTION
 source $platform/setRC.tcl
