@@ -59,6 +59,8 @@ Release 1.0 rebuilt
 
 The revision's sign-off compares its pins and outline with release 1.0's final database, and release 1.0's stages are to come out of the shared flow unchanged. Run B1 was ``make final FLOW_THREADS=12`` in a clean clone of ca5a83b, with its build folder empty, on this session's machine: synthesis at 11:30, the final database at 12:44. Its ``6_final.odb`` has F6's checksum (sha256 d0edc97e...), so the files that release 2.0 touched in the shared flow leave release 1.0's stages as they were, up to the final database. The GDS, the views and the sign-off of release 1.0 were not run again.
 
+Run B2 was the same rule in a clean clone of db794c8, again from an empty build folder, beside run L5: its ``6_final.odb`` again has F6's checksum (sha256 d0edc97e...). Commit fe4b928 then touched ``flow/flow.mk`` once more, to let a variant name the database that the ECO stage starts from; release 1.0's rule still names its detailed route, so its commands are unchanged, and B2 was not run on it.
+
 Clock stage trials
 ------------------
 
@@ -201,3 +203,11 @@ Run L4
 ------
 
 Run L4 is ``make signoff-lp FLOW_THREADS=12 JOBS=4 HANDOFF_RUN=L4`` in L3's clone brought to 4c4ed98 (clock stage C15), from the clock stage on; synthesis and placement are L3's, of 17eacb9, whose inputs to those stages are the same. The clock stage hung 7 gates that the builder had left without a clock, added 12,399 cells in its repairs, and left setup met and hold at -12.1 ps (SS) and -33.7 ps (FF). The trunk report on its database, with placement parasitics, passed every item in ``func`` at SS: the regional gates at 146.6 to 146.7 ps, ``clk_core`` insertion 280.6 to 346.0 ps and skew 65.4 ps, every receive domain (insertion at most 239.1 ps, skew at most 31.5 ps), the port registers within 36.5 ps of their mean in ``clk_core`` and 15.8 ps in the receive domains, and every local gate with its group. In ``shift`` at SS it failed one item: ``scan_clk`` insertion up to 358.0 ps, at most 350 (skew 65.4 ps). Run L2's trees read 14 ps less at sign-off than on these parasitics. The shift-mode stage added 2,211 hold cells (L2: 2,537). Global route ended with setup at -1.9 ps at SS (TNS -4.6 ps) after its repair, which added 1,518 cells, and hold met at both corners (L2 at the same point: -22.1 ps). Detailed route had just begun when this record was written, and the session's end stops the run there.
+
+Run L5
+------
+
+Run L5 is ``make signoff-lp FLOW_THREADS=8 JOBS=4 HANDOFF_RUN=L5 SIGNOFF_ARGS=--record`` in a clean clone of db794c8 (clock stage C15), with an empty build folder, beside run B2. Its synthesis, placement, clock stage and global route repeat L4's to the figure: 12,399 cells added by the clock stage's repairs, hold at -12.1 ps (SS) and -33.7 ps (FF) after it, 2,211 cells from the shift-mode stage, and setup at -1.9 ps at SS (TNS -4.6 ps) with hold met after global route, which added 1,518 cells. Detailed route ended with no violation and 504,716 um of wire.
+
+The run was stopped as its ECO stage began, and the clone brought to fe4b928, which adds a stage between the detailed route and the ECO stage (``flow/slew_lp.tcl``): slew and capacitance repaired on the routed database's own extraction with a margin of 20%, and the changed nets routed. On that extraction 44 pins lay over the 320 ps slew limit, the worst at 376.8 ps; one of them, ``_117689_/B`` on ``net8697``, read 190.7 ps on placement parasitics after the clock stage and 371.0 ps routed. This is the net on which L2's sign-off failed its electrical check. The repair added 26 buffers on 15 nets and left no pin over the limit on its own estimate. In that first version the extraction ran in the repair's own session, and the detailed router then read the written database as 2,563,654 violations and stopped with a segmentation fault (``checkConnectivity break, net tx3_start``). With the extraction in a session of its own, as in the ECO stage (a94302c), the changed nets routed with no violation in 37 minutes. The slew stage and every later stage ran at 12 threads.
+

@@ -163,7 +163,7 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | `make model` | both Murphi models (outside CI, a few minutes) |
 | `make lp-census` | release 2.0: the load-enable census on the workload, which must give `flow/lp_gates.txt` again |
 | `make lp-TARGET` | release 2.0: any flow target above for the revision, in `build/lp` (`make lp-global-place`, `make lp-cts`, `make lp-local-gates`) |
-| `make signoff-lp` | release 2.0: its flow to GDS, its views in `build/handoff_lp`, `signoff run signoff/gwadar_swdp_lp.toml` (three modes, the power goal, `[frozen]` on release 1.0's final database, which is built first where missing) and its own checks; `make handoff-lp-commit` copies the text views into `handoff/lp/` |
+| `make signoff-lp` | release 2.0: its flow to GDS, with a slew stage between the detailed route and the ECO stage (slew and capacitance repaired with a 20% margin on the routed layout's own extraction, and the changes routed), its views in `build/handoff_lp`, `signoff run signoff/gwadar_swdp_lp.toml` (three modes, the power goal, `[frozen]` on release 1.0's final database, which is built first where missing) and its own checks; `make handoff-lp-commit` copies the text views into `handoff/lp/` |
 | `make local-gates`, `make local-gates-bad` | every local gate's test enable on `scan_en` and no gate on a register that must stay ungated, and the failing case |
 
 Each own check has a rule with `-bad` appended that must fail on its case in `tests/cases`, the ECO stage has `make eco-bad`, which must fail with no repair round, and the capture ECO has `make capture-eco-bad`.
