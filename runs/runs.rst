@@ -314,3 +314,25 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - -
      - -
      - low_power.rst
+   * - B2
+     - ``make final FLOW_THREADS=12`` in a clean clone of db794c8
+     - release 1.0's final database, equal to F6's (sha256 d0edc97e...)
+     - as F6
+     - as F6
+     - as F6
+     - as F6
+     - as F6
+     - as F6
+     - as F6
+     - low_power.rst
+   * - L5
+     - ``make signoff-lp`` in a clean clone of db794c8 to detailed route (8 threads); slew stage of a94302c and later stages at 12 threads
+     - ECO stage, first round (record written while it ran)
+     - -12.96 routed, before the ECO stage repair (func)
+     - -
+     - -11.54 routed, before the ECO stage repair (shift)
+     - 0
+     - 0 after detailed route and the slew stage
+     - -
+     - -
+     - low_power.rst
