@@ -327,7 +327,7 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - low_power.rst
    * - L5
      - ``make signoff-lp`` in a clean clone of db794c8 to detailed route (8 threads); slew stage of a94302c and later stages at 12 threads
-     - ECO stage, first round (record written while it ran)
+     - ECO stage, first round's routing (stopped with the session)
      - -12.96 routed, before the ECO stage repair (func)
      - -
      - -11.54 routed, before the ECO stage repair (shift)

@@ -8,7 +8,7 @@ The picture is the routed layout of run F6, the database of both releases, with 
 
 ## Status
 
-Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is open and not signed off. Its first complete run (L2, commit ca5a83b) met the power goal, 28.808 mW for the logic and its clocks against 46.760 mW in release 1.0, and every timing, equivalence, function and layout check of sign-off, but missed clock insertion, skew, one port register's skew and one net's slew; the clock stage has been rebuilt since (below) and not yet run to sign-off. Releases 1.0 and 1.1 stand as signed off.
+Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is open and not signed off. Its first complete run (L2, commit ca5a83b) met the power goal, 28.808 mW for the logic and its clocks against 46.760 mW in release 1.0, and every timing, equivalence, function and layout check of sign-off, but missed clock insertion, skew, one port register's skew and one net's slew; the clock stage has been rebuilt since, and a slew stage added after the detailed route (below). Run L5 of that flow (commits db794c8 to a94302c) was stopped in its ECO stage when the session ended; no run of the current flow has reached sign-off. Releases 1.0 and 1.1 stand as signed off.
 
 Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. The capture ECO (`make capture-eco`) judged capture, `func` and `shift` at SS, TT and FF on 1.0's routed database and found every mode met before any repair, so it added and resized no cell (runs/capture.rst): 1.0's hold repair in `shift` had already mended every short path of capture, which runs on the same clock network. Both releases were signed off at commit 49f5c74 in one clone:
 
@@ -82,12 +82,15 @@ What has been judged so far, on the revision's own databases:
 | own checks: scan shift, four-state reset, SLVT share, gated share, model check, keep-out, trunk layers, parasitics, local gates | pass (local gates after a fix to the check, on L2's database) | L2 |
 | core clock trees on placement parasitics, worst corner | 303 to 376 ps with clock stage C14 (C7: 304 to 405; release 1.0: 319.2 to 367.4 ps there, 294.5 to 330.9 ps at sign-off) | clock stage trial C14 |
 | trunk report on the clock stage's database (placement parasitics), clock stage C15 | `func` SS: every item passes, `clk_core` insertion 280.6 to 346.0 ps, skew 65.4 ps, port registers within 36.5 ps of their mean (L1, clock stage C7: 281.8 to 374.5 ps, 92.7 ps); `shift` SS: `scan_clk` insertion up to 358.0 ps, at most 350: fail | L4 (4c4ed98), stopped after global route, where setup stood at -1.9 ps at SS after repair (L2: -22.1 ps) |
+| slew on the routed layout's extraction, before sign-off | 44 pins over the 320 ps limit (worst 376.8 ps; on `net8697`, where L2's sign-off failed, 371.0 ps routed against 190.7 ps on placement parasitics); the new slew stage added 26 buffers on 15 nets and left none over the limit on its own estimate; sign-off has not judged it | L5's slew stage (a94302c) |
+| clock trim on the routed extraction, after the slew stage | regional gates at 134.1 ps (130 to 160), latest core sink in `shift` at 339.6 ps (at most 350): no swap needed on the gates | L5's ECO stage |
+| ECO stage, first round | setup -12.96 ps in `func`, hold -11.54 ps in `shift` before repair; 167 cells added, 19 resized; the routing of the changes stopped on `DRT-1231` and was running again from new guides when the session ended | L5 |
 
 The layout and clock-net pictures of release 2.0 are those of run L2's final database (clock stage C7): doc/images/lp_layout_L2.png and doc/images/lp_clock_tree_L2.png.
 
 Where the gated groups arrive was the revision's main risk, and L2 confirmed it: with the tree builder's trees below the gates, a gated group came 35 to 50 ps after release 1.0's latest flops. Fourteen structures of the clock stage were tried on one placement (runs/low_power.rst, Clock stage trials). The clock stage now used (C14) lets each gate drive its flops itself from their middle, with no tree below it, and gives parts of more than 24 flops the strongest gate; on the clock stage's own database (run L4) it met insertion and skew in `func`, and missed `scan_clk` insertion in `shift` by 8 ps there. The tree builder left a few gates' clock pins unconnected on that structure (13 in run L3, which was stopped); the clock stage now hangs such a gate on its feed tree's nearest net, and stops if it cannot. No run of this clock stage has reached sign-off.
 
-Release 1.0's final database was rebuilt from this checkout's shared flow byte for byte (run B1: sha256 d0edc97e..., F6's), so the files that release 2.0 touched leave release 1.0's stages as they were.
+Release 1.0's final database was rebuilt from this checkout's shared flow byte for byte (runs B1 at ca5a83b and B2 at db794c8: sha256 d0edc97e..., F6's), so the files that release 2.0 touched leave release 1.0's stages as they were.
 
 `make signoff-lp` runs the revision's flow (`make lp-TARGET` runs any flow target for it, in `build/lp`), its views in `build/handoff_lp`, its sign-off and its own checks. Releases 1.0 and 1.1 stay `make signoff` and `make signoff-capture`. Their stage scripts were touched only where a local gate would be taken for a regional one: the clock trunk and the clock trim take the regional gates by name, and the trim's tree walk passes through local gates. Run B1 rebuilt release 1.0's final database byte for byte with them.
 
@@ -107,7 +110,7 @@ Changes after the freeze:
 
 tb/pending holds the open items of the sign-off command, one list for all releases. Still open:
 
-- Release 2.0 is not signed off (above). Its clock stage C14 has not been run past detailed route; on run L2's earlier clock stage it missed insertion (360.7 ps), skew (99.1 ps), one port register's skew (53.2 ps) and one net's slew, and its views are not yet in `handoff/lp/`.
+- Release 2.0 is not signed off (above). Run L5 of the current flow (clock stage C15 and the slew stage) ended with the session in its ECO stage; on run L2's earlier clock stage it missed insertion (360.7 ps), skew (99.1 ps), one port register's skew (53.2 ps) and one net's slew, and its views are not yet in `handoff/lp/`. The `[[rebuilt]]` entries compare the built views with `handoff/lp/`, so the views must be committed from the final database before the sign-off run that is to pass. The slew stage's margin of 20% was set from the one net seen in L2 and L5, not from a study of the estimate's error.
 
 - No simulation exercises the capture protocol (DR-43 in doc/design_review.rst). Its gate, reset and SRAM cases rest on the interface note and on timing.
 - The capture ECO's repair, incremental route and fill around new cells were not exercised, because nothing in capture needed repair. They are the flow's own ECO steps, which F4 to F7 ran.
