@@ -211,5 +211,5 @@ Run L5 is ``make signoff-lp FLOW_THREADS=8 JOBS=4 HANDOFF_RUN=L5 SIGNOFF_ARGS=--
 
 The run was stopped as its ECO stage began, and the clone brought to fe4b928, which adds a stage between the detailed route and the ECO stage (``flow/slew_lp.tcl``): slew and capacitance repaired on the routed database's own extraction with a margin of 20%, and the changed nets routed. On that extraction 44 pins lay over the 320 ps slew limit, the worst at 376.8 ps; one of them, ``_117689_/B`` on ``net8697``, read 190.7 ps on placement parasitics after the clock stage and 371.0 ps routed. This is the net on which L2's sign-off failed its electrical check. The repair added 26 buffers on 15 nets and left no pin over the limit on its own estimate. In that first version the extraction ran in the repair's own session, and the detailed router then read the written database as 2,563,654 violations and stopped with a segmentation fault (``checkConnectivity break, net tx3_start``). With the extraction in a session of its own, as in the ECO stage (a94302c), the changed nets routed with no violation in 37 minutes. The slew stage and every later stage ran at 12 threads.
 
-The ECO stage's clock trim, on the routed extraction after the slew stage, read the regional gates at 134.1 ps and the latest core sink in shift mode at 339.6 ps, so it left the gates where they were. Its first round found setup at -12.96 ps in ``func`` and hold at -11.54 ps in ``shift`` and added 167 cells. A watcher meant to stop the run at its sign-off step matched the make command's own arguments and stopped it in that round's routing, at 22:59; the ECO stage was started again from the slew stage's database and repeated the first round's figures. The routing of the first round's changes stopped on ``DRT-1231`` at ``g_port[2].u_rx_front.write_gray_q[5]``'s ``SE`` pin, an unchanged scan flop, as in release 1.0's runs F4 to F7; the stage released that net and was routing again from new guides when the session's end stopped the run, at 00:10. The final database, the views, the sign-off and the own checks of this flow were not run. The next run starts from L5's slew stage database where its build folder survives, or from a clean checkout otherwise, and commits the views into ``handoff/lp/`` before the sign-off run that is to pass, since the ``[[rebuilt]]`` entries compare them.
+The ECO stage's clock trim, on the routed extraction after the slew stage, read the regional gates at 134.1 ps and the latest core sink in shift mode at 339.6 ps, so it left the gates where they were. Its first round found setup at -12.96 ps in ``func`` and hold at -11.54 ps in ``shift`` and added 167 cells. A watcher meant to stop the run at its sign-off step matched the make command's own arguments and stopped it in that round's routing, at 22:59; the ECO stage was started again from the slew stage's database and repeated the first round's figures. The routing of the first round's changes stopped on ``DRT-1231`` at ``g_port[2].u_rx_front.write_gray_q[5]``'s ``SE`` pin, an unchanged scan flop, as in release 1.0's runs F4 to F7; the stage released that net and was routing again from new guides when the session's end stopped the run, at 00:09. The final database, the views, the sign-off and the own checks of this flow were not run. The next run starts from L5's slew stage database where its build folder survives, or from a clean checkout otherwise, and commits the views into ``handoff/lp/`` before the sign-off run that is to pass, since the ``[[rebuilt]]`` entries compare them.
 
