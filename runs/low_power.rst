@@ -211,5 +211,95 @@ Run L5 is ``make signoff-lp FLOW_THREADS=8 JOBS=4 HANDOFF_RUN=L5 SIGNOFF_ARGS=--
 
 The run was stopped as its ECO stage began, and the clone brought to fe4b928, which adds a stage between the detailed route and the ECO stage (``flow/slew_lp.tcl``): slew and capacitance repaired on the routed database's own extraction with a margin of 20%, and the changed nets routed. On that extraction 44 pins lay over the 320 ps slew limit, the worst at 376.8 ps; one of them, ``_117689_/B`` on ``net8697``, read 190.7 ps on placement parasitics after the clock stage and 371.0 ps routed. This is the net on which L2's sign-off failed its electrical check. The repair added 26 buffers on 15 nets and left no pin over the limit on its own estimate. In that first version the extraction ran in the repair's own session, and the detailed router then read the written database as 2,563,654 violations and stopped with a segmentation fault (``checkConnectivity break, net tx3_start``). With the extraction in a session of its own, as in the ECO stage (a94302c), the changed nets routed with no violation in 37 minutes. The slew stage and every later stage ran at 12 threads.
 
-The ECO stage's clock trim, on the routed extraction after the slew stage, read the regional gates at 134.1 ps and the latest core sink in shift mode at 339.6 ps, so it left the gates where they were. Its first round found setup at -12.96 ps in ``func`` and hold at -11.54 ps in ``shift`` and added 167 cells. A watcher meant to stop the run at its sign-off step matched the make command's own arguments and stopped it in that round's routing, at 22:59; the ECO stage was started again from the slew stage's database and repeated the first round's figures. The routing of the first round's changes stopped on ``DRT-1231`` at ``g_port[2].u_rx_front.write_gray_q[5]``'s ``SE`` pin, an unchanged scan flop, as in release 1.0's runs F4 to F7; the stage released that net and was routing again from new guides when the session's end stopped the run, at 00:09. The final database, the views, the sign-off and the own checks of this flow were not run. The next run starts from L5's slew stage database where its build folder survives, or from a clean checkout otherwise, and commits the views into ``handoff/lp/`` before the sign-off run that is to pass, since the ``[[rebuilt]]`` entries compare them.
+The ECO stage's clock trim, on the routed extraction after the slew stage, read the regional gates at 134.1 ps and the latest core sink in shift mode at 339.6 ps, so it left the gates where they were (20 threshold swaps on the trees, no wiring changed). Its first round found setup at -12.96 ps in ``func`` and hold at -11.54 ps in ``shift`` and added 167 cells. A watcher meant to stop the run at its sign-off step matched the make command's own arguments and stopped it in that round's routing, at 22:59 on the first day; the ECO stage was started again from the slew stage's database and repeated the first round's figures, and the session's end stopped it again in the same routing at 00:09.
+
+The next session brought the clone to 29697a9, whose changes since a94302c touch only the README, the run records and ``tb/pending``, and ran ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L5``. ``make -n`` had shown that only the ECO stage and later steps were to run. The ECO stage started again from the slew stage's database at 01:02 and repeated the first round's figures once more. Its rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before repair (own extraction)
+     - Repair
+     - Routing
+   * - 1
+     - ``func``: setup -12.96 ps, hold -3.66 ps; ``shift``: hold -11.54 ps
+     - 167 cells added, 19 resized
+     - stopped on ``DRT-1231`` at ``g_port[2].u_rx_front.write_gray_q[5]``'s ``SE`` pin (an unchanged scan flop, as in F4 to F7); that net released and routed again in 1,452 s, 0 violations
+   * - 2
+     - ``func``: setup -0.86 ps, hold +4.98 ps; ``shift``: hold +4.16 ps
+     - 1 resized
+     - 0 violations
+   * - 3
+     - ``func``: setup -1.27 ps (``g_port[1].u_ingress.count_q[1]``); ``shift``: hold +4.16 ps
+     - 1 resized (a threshold swap)
+     - 1,268 s, 0 violations
+   * - 4 (check only)
+     - ``func``: setup +0.46 ps, hold +4.98 ps; ``shift``: hold +4.16 ps
+     - none
+     - none
+
+``PASS ECO: both modes meet setup and hold at every corner after 3 rounds, 167 cells added, 21 resized, 8122 s``. The final database (sha256 e7e26f1e...) was written at 03:44 and the views at 04:08. The trunk report on the views' extraction passed all 93 items (``handoff/lp/gwadar_swdp_trunk.txt``):
+
+- regional gates at 133.9 to 134.1 ps at SS (130 to 160, within 0.2 ps);
+- ``clk_core`` insertion 264.7 to 330.8 ps and skew 66.1 ps at SS (161.3 to 219.3 ps and 58.0 ps at FF), SRAM clock pins and local gates included; release 1.0 read 294.5 to 330.9 ps and 36.4 ps;
+- the receive clocks at most 223.0 ps and 35.2 ps at SS;
+- ``scan_clk`` in ``shift`` 276.3 to 342.4 ps and 66.1 ps at SS (166.5 to 224.6 ps and 58.0 ps at FF);
+- the port registers within 31.6 ps of their mean in ``clk_core`` and 17.3 ps in the receive domains.
+
+The views were committed as 917296b, the clone brought to it, and ``make -o handoff-lp signoff-lp FLOW_THREADS=12 JOBS=4 HANDOFF_RUN=L5 SIGNOFF_ARGS=--record`` ran the sign-off and the own checks on the same database from 04:08 to 05:27::
+
+    PASS  rebuilt      9 of 9 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  power        7 of 7 items passed
+    PASS  goals        6 of 6 items passed
+    FAIL  clocks       24 of 27 items passed, 4612 s
+            fail slew/func/TT: 86.073 ps (at most 60), g_port[2].u_ingress.queue_q[303]$_DFFE_PP_/CLK; 176 of 14938 pins over
+            fail slew/shift/TT: 86.073 ps (at most 60), g_port[2].u_ingress.queue_q[303]$_DFFE_PP_/CLK; 176 of 14938 pins over
+            fail slew/capture/TT: 86.073 ps (at most 60), g_port[2].u_ingress.queue_q[303]$_DFFE_PP_/CLK; 176 of 14938 pins over
+    SIGNOFF FAIL gwadar_swdp_lp (not signed off): 29 passed; failed: clocks; not applicable: antenna, levels, faults, record
+
+Every other check passed, among them lock, placement, grid, size, design, structure, equiv, macros, crossings, lvs, bench, parasitics, corners, routing, coverage, ir, gatesim, rtl, drc, exceptions, constrained, sdc and mutants. Every own check passed, each beside its failing case: scan shift (8 chains, 14,938 flops), the four-state reset run (24 of 24 control outputs known), the SLVT share (8.5% of 85,615 cells), the gated share (89.6%, 10,637 of 11,870 ``clk_core`` flops), the model check (0 of 24 group figures over at SS and FF, late and early), the keep-out check, the trunk layers, the parasitics check, the local gate check (360 gates, 10,481 flops, every ``SE`` on ``scan_en``) and the trunk report above.
+
+The power check on the sustained workload gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, F7 (mW)
+     - Release 2.0, L5 (mW)
+   * - ``power_mw``
+     - 113.566
+     - 96.024
+   * - ``internal_power_mw``
+     - 73.309
+     - 58.976
+   * - ``switching_power_mw``
+     - 15.032
+     - 11.829
+   * - ``leakage_power_mw``
+     - 1.226
+     - 1.219
+   * - ``clock_power_mw``
+     - 18.578
+     - 10.391
+   * - ``sequential_power_mw``
+     - 19.860
+     - 9.700
+   * - ``combinational_power_mw``
+     - 8.321
+     - 9.174
+   * - ``macro_power_mw``
+     - 66.807
+     - 66.759
+   * - ``power_mw - macro_power_mw``
+     - 46.760
+     - 29.265 (goal: at most 37.408)
+
+The logic and its clocks draw 62.6% of release 1.0's figure (L2: 61.6%); the clock network draws 0.57 mW more than in L2, since each local gate now drives its flops itself. Setup slack at sign-off was +0.46 ps (``func`` SS, into ``g_port[1].u_ingress.done_pointer_q[2]``) and hold slack +4.16 ps (``shift`` FF); the ECO stage's own extraction read the same +0.46 ps.
+
+The one miss is the clock slew limit of 60 ps at TT, which the flow's repairs do not look at. A script that reads sign-off's TT extraction and the final database (not committed; run once) found the 176 pins behind 16 local gates, each driving its flops with no tree below it: 11 ICGx8DC gates with 32 to 44 flops each (the worst, ``_119394_``, 42 flops, 38 of them over, up to 86.1 ps) and 5 ICGx4 gates with 12 to 24 flops (up to 81.1 ps). ICGx8DC is the kit's strongest gate, so these groups need a second gate or a buffer below the gate, not a larger cell. The same script found the feed trees that drive the local gates' clock pins at up to 130.8 ps at TT (``clkbuf_1_0__f_clock_gates_4``, a BUFx24 with 14 gates); the sign-off check counts only register clock pins and does not judge those.
 

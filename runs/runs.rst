@@ -326,13 +326,13 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - as F6
      - low_power.rst
    * - L5
-     - ``make signoff-lp`` in a clean clone of db794c8 to detailed route (8 threads); slew stage of a94302c and later stages at 12 threads
-     - ECO stage, first round's routing (stopped with the session)
-     - -12.96 routed, before the ECO stage repair (func)
-     - -
-     - -11.54 routed, before the ECO stage repair (shift)
+     - ``make signoff-lp`` in a clean clone of db794c8 to detailed route (8 threads); slew stage of a94302c and later stages at 12 threads, the ECO stage from the slew stage's database at 29697a9, sign-off at 917296b
+     - GDS, views (commit 917296b), full sign-off run (SIGNOFF FAIL: clocks, clock slew at TT only); power goal met (29.265 mW); every own check passed
+     - 0.46 (sign-off)
+     - 0.0
+     - 4.16 (sign-off)
      - 0
-     - 0 after detailed route and the slew stage
-     - -
-     - -
+     - 0 DRC markers, LVS clean
+     - 68,676 (synthesis); 85,615 placed
+     - 12,311
      - low_power.rst

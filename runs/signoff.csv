@@ -31,3 +31,20 @@ gwadar_swdp_capture,setup_slack_ns,0.005044
 gwadar_swdp_capture,synth_cells,91659
 gwadar_swdp_capture,timed_endpoints,93195
 gwadar_swdp_capture,wire_length_um,567019
+gwadar_swdp_lp,bench_latency_cycles,11
+gwadar_swdp_lp,bench_rate_permille,1000
+gwadar_swdp_lp,cell_area_um2,12311.1
+gwadar_swdp_lp,core_area_um2,28792.3
+gwadar_swdp_lp,die_area_um2,29540.7
+gwadar_swdp_lp,die_aspect,1.4
+gwadar_swdp_lp,excepted_endpoints,1340
+gwadar_swdp_lp,exceptions,20
+gwadar_swdp_lp,hold_slack_ns,0.004161
+gwadar_swdp_lp,logic_power_mw,29.2647
+gwadar_swdp_lp,max_delays_ns,1.8
+gwadar_swdp_lp,period_ns,1
+gwadar_swdp_lp,power_mw,96.0237
+gwadar_swdp_lp,setup_slack_ns,0.000462
+gwadar_swdp_lp,synth_cells,68676
+gwadar_swdp_lp,timed_endpoints,94275
+gwadar_swdp_lp,wire_length_um,504875

@@ -8,7 +8,7 @@ The picture is the routed layout of run F6, the database of both releases, with 
 
 ## Status
 
-Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is open and not signed off. Its first complete run (L2, commit ca5a83b) met the power goal, 28.808 mW for the logic and its clocks against 46.760 mW in release 1.0, and every timing, equivalence, function and layout check of sign-off, but missed clock insertion, skew, one port register's skew and one net's slew; the clock stage has been rebuilt since, and a slew stage added after the detailed route (below). Run L5 of that flow (commits db794c8 to a94302c) was stopped in its ECO stage when the session ended; no run of the current flow has reached sign-off. Releases 1.0 and 1.1 stand as signed off.
+Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is open and not signed off. Its run L5 (commits db794c8 to 917296b; views in `handoff/lp/` from 917296b) reached a full sign-off run that passed 29 of its 30 checks, the power goal among them (29.265 mW for the logic and its clocks against 46.760 mW in release 1.0, goal at most 37.408 mW), `frozen`, `rebuilt`, and setup and hold in all three modes at SS, TT and FF, with every own check passing. It failed one check, `clocks`: 176 of 14,938 register clock pins behind 16 local gates exceed the 60 ps clock slew limit at TT (worst 86.1 ps). No flow change for that miss has been made or run yet. Releases 1.0 and 1.1 stand as signed off.
 
 Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. The capture ECO (`make capture-eco`) judged capture, `func` and `shift` at SS, TT and FF on 1.0's routed database and found every mode met before any repair, so it added and resized no cell (runs/capture.rst): 1.0's hold repair in `shift` had already mended every short path of capture, which runs on the same clock network. Both releases were signed off at commit 49f5c74 in one clone:
 
@@ -65,30 +65,38 @@ CI (`make ci`) stops at global placement, and also reads the capture constraints
 
 Release 1.0 draws 113.57 mW on the sustained workload, 66.81 mW of it in the eight SRAMs and 46.76 mW in the logic and its clocks (sign-off power check, run F7). Most of its 14,938 flops hold on most cycles behind a 2:1 hold multiplexer. Release 2.0 clocks the registers that load rarely through 194 local gates, one for every group of eight or more flops that shares a clock and a load enable and loads on at most half of the workload's cycles. A census of the load enables on the workload chose the 86 registers of `flow/lp_gates.txt` (10,481 flops, shut on 98.7% of their edges). The specification's section on local clock gates gives the plan, the census and the clock structure, and runs/low_power.rst the runs. The gating plan was reviewed case by case before the trees were built (doc/design_review.rst, DR-44 to DR-49). Its goal, written into `signoff/gwadar_swdp_lp.toml`, is `power_mw - macro_power_mw` at most 37.408 mW, 80% of release 1.0's figure. It keeps release 1.0's die, pins, pin order, outline and targets, which its `[frozen]` table checks against release 1.0's final database.
 
-What has been judged so far, on the revision's own databases:
+Every target against run L5, the revision's first run of its current flow to reach sign-off (final database sha256 e7e26f1e..., views at 917296b, sign-off with `--record` at 917296b; runs/low_power.rst, Run L5):
 
-| Item | Result | Run, commit |
+| Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| synthesis | 68,684 cells and 11,774 um2 (release 1.0: 91,659 and 13,807), 194 local gates, 10,481 flops behind them | S-LP, f6a57c1 |
-| rtl, structure and crossings checks on the gated netlist | pass; 15,058 of 15,064 registers' next states and every clock and reset proved equal to the RTL, the crossing schemes and counts of release 1.0 | sign-off `--only rtl,structure,crossings` on P-LP's global placement; again in L2's full sign-off |
-| CI's checks on the global placement | pass: floorplan, flow checks, both early runs, four-state reset, gated share 89.6%, local gates | P-LP; `.ci/run` in a clean clone of 17eacb9 (13 min 20 s) |
-| the census gives the committed gate list | pass | `make lp-census` |
-| power on the sustained workload (goal: logic and clocks at most 37.408 mW) | 95.573 mW in all, 66.765 mW in the SRAMs, 28.808 mW in the logic and its clocks (release 1.0: 113.566, 66.807 and 46.760 mW, run F7); clock power 9.821 mW (18.578), sequential 9.670 mW (19.860) | sign-off power check, L2 (ca5a83b) |
-| setup and hold in `func`, `shift` and capture at SS, TT and FF | pass: setup +5.07 ps, hold +4.72 ps | sign-off, L2 |
-| equiv, frozen (pins, pin order, outline against release 1.0), bench, gate-level simulation, routing, drc, lvs, ir | pass | sign-off, L2 |
-| clock insertion and skew, `clk_core`, SS | 261.6 to 360.7 ps (at most 350) and 99.1 ps (at most 80): fail | trunk report on sign-off's extraction, L2 (clock stage C7) |
-| port register skew, `clk_core` | 53.2 ps (at most 50), 10 of 704 registers: fail | sign-off clocks check, L2 |
-| slew | 39 pins over 0.32 ns at SS (0.360 ns), on one net that the flow's repairs left: fail | sign-off electrical check, L2 |
-| own checks: scan shift, four-state reset, SLVT share, gated share, model check, keep-out, trunk layers, parasitics, local gates | pass (local gates after a fix to the check, on L2's database) | L2 |
-| core clock trees on placement parasitics, worst corner | 303 to 376 ps with clock stage C14 (C7: 304 to 405; release 1.0: 319.2 to 367.4 ps there, 294.5 to 330.9 ps at sign-off) | clock stage trial C14 |
-| trunk report on the clock stage's database (placement parasitics), clock stage C15 | `func` SS: every item passes, `clk_core` insertion 280.6 to 346.0 ps, skew 65.4 ps, port registers within 36.5 ps of their mean (L1, clock stage C7: 281.8 to 374.5 ps, 92.7 ps); `shift` SS: `scan_clk` insertion up to 358.0 ps, at most 350: fail | L4 (4c4ed98), stopped after global route, where setup stood at -1.9 ps at SS after repair (L2: -22.1 ps) |
-| slew on the routed layout's extraction, before sign-off | 44 pins over the 320 ps limit (worst 376.8 ps; on `net8697`, where L2's sign-off failed, 371.0 ps routed against 190.7 ps on placement parasitics); the new slew stage added 26 buffers on 15 nets and left none over the limit on its own estimate; sign-off has not judged it | L5's slew stage (a94302c) |
-| clock trim on the routed extraction, after the slew stage | regional gates at 134.1 ps (130 to 160), latest core sink in `shift` at 339.6 ps (at most 350): no swap needed on the gates | L5's ECO stage |
-| ECO stage, first round | setup -12.96 ps in `func`, hold -11.54 ps in `shift` before repair; 167 cells added, 19 resized; the routing of the changes stopped on `DRT-1231` and was running again from new guides when the session ended | L5 |
+| logic and clocks, `power_mw - macro_power_mw`, at most 37.408 mW (80% of release 1.0's 46.760) | 29.265 mW (62.6%); total 96.024 mW (release 1.0: 113.566), SRAMs 66.759 mW (66.807); clock 10.391 mW (18.578), sequential 9.700 mW (19.860), combinational 9.174 mW (8.321), leakage 1.219 mW (1.226) | sign-off power and goals checks, L5 (917296b); release 1.0's figures from F7 |
+| full rate, `bench_rate_permille` at least 1000; latency at most 12 | 1000; 11 | sign-off bench check, L5 |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 86.7%, 95% | sign-off mutants check, L5 |
+| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, L5 |
+| setup and hold in `func`, `shift` and capture, SS, TT and FF, extracted parasitics | setup +0.46 ps (`func` SS), hold +4.16 ps (`shift` FF); 54 of 54 items | sign-off slack check, L5 |
+| drop-in for release 1.0: ports, pins, pin order, outline | 0 changes in each against release 1.0's final database | sign-off frozen check, L5 |
+| netlist equal to the RTL; equivalence; crossings as in release 1.0 | pass; pass; pass, the same schemes | sign-off rtl, equiv and crossings checks, L5 |
+| routing on M1 to M7, DRC, LVS, antenna | 0 router markers, 0 DRC markers in the windows drawn, LVS clean; the kit has no antenna rules | sign-off routing, drc and lvs checks, L5 |
+| static IR drop at most 2% per rail | 1.60% (11.2 mV) | sign-off ir check, L5 |
+| slew and capacitance limits on data nets | pass, 19 of 19 items | sign-off electrical check, L5 |
+| clock slew at most 60 ps at TT on the register clock pins | 86.1 ps; 176 of 14,938 pins over, behind 16 local gates that drive 12 to 44 flops each: **fail** | sign-off clocks check, L5 |
+| port registers near their clock's mean | pass, at most 31.6 ps from the mean in `clk_core` | sign-off clocks check and trunk report, L5 |
+| regional gates 130 to 160 ps from the `clk_core` pin, within 20 ps | 133.9 to 134.1 ps at SS, within 0.2 ps | trunk report, L5 (handoff/lp/gwadar_swdp_trunk.txt) |
+| insertion at most 350 ps, skew at most 80 ps, SRAM pins and local gates included, every domain | `clk_core` 264.7 to 330.8 / 66.1 ps, receive clocks at most 223.0 / 35.2 ps at SS; `clk_core` 161.3 to 219.3 / 58.0 ps at FF | same report |
+| the same for `scan_clk` in `shift` | 276.3 to 342.4 / 66.1 ps at SS, 166.5 to 224.6 / 58.0 ps at FF | same report |
+| at least 80% of `clk_core` flops behind a regional gate, counted through the local gates | 89.6% (10,637 of 11,870) | gated share, L5 final database |
+| SLVT at most 35% of cells | 8.5% of 85,615 cells | cell mix, L5 final database |
+| scan shift through every chain; no control output unknown after reset | pass (14,938 flops, 8 chains); pass (24 of 24 outputs known) | L5 final netlist |
+| timing models within 2 ps of flat timing (own check) | pass, 0 of 96 group figures over | `make model-check`, L5 |
+| keep-out free and open in the abstract; local gates' test enables on `scan_en` | pass; pass (360 gates, 10,481 flops) | keep-out and local gate checks, L5 |
+| die at most 29,600 um2, 1.4:1 | 29,541 um2, 1.400:1 (release 1.0's outline) | sign-off goals check, L5 |
+| synthesized cells | 68,676 synthesized (release 1.0: 91,659), 85,615 placed, 12,311 um2 of cells | L5 |
 
-The layout and clock-net pictures of release 2.0 are those of run L2's final database (clock stage C7): doc/images/lp_layout_L2.png and doc/images/lp_clock_tree_L2.png.
+Earlier runs that decided something: synthesis S-LP (f6a57c1: 194 local gates in front of 10,481 flops), the gated netlist's rtl, structure and crossings checks on P-LP's global placement (pass, the gates proved as enables), the census (`make lp-census` gives the committed list), run L2 (ca5a83b, clock stage C7: power 28.808 mW, but insertion 360.7 ps, skew 99.1 ps, one port register's skew 53.2 ps and one net's slew failed), the clock stage trials C8 to C15, and run L5's slew stage (44 pins over the data slew limit on the routed extraction, mended by 26 buffers before the ECO stage). CI's checks on the revision's global placement pass (`.ci/run` in a clean clone of 29697a9 in about 24 min).
 
-Where the gated groups arrive was the revision's main risk, and L2 confirmed it: with the tree builder's trees below the gates, a gated group came 35 to 50 ps after release 1.0's latest flops. Fourteen structures of the clock stage were tried on one placement (runs/low_power.rst, Clock stage trials). The clock stage now used (C14) lets each gate drive its flops itself from their middle, with no tree below it, and gives parts of more than 24 flops the strongest gate; on the clock stage's own database (run L4) it met insertion and skew in `func`, and missed `scan_clk` insertion in `shift` by 8 ps there. The tree builder left a few gates' clock pins unconnected on that structure (13 in run L3, which was stopped); the clock stage now hangs such a gate on its feed tree's nearest net, and stops if it cannot. No run of this clock stage has reached sign-off.
+The layout and clock-net pictures of release 2.0 are those of run L5's final database: doc/images/lp_layout_L5.png and doc/images/lp_clock_tree_L5.png.
+
+Where the gated groups arrive was the revision's main risk, and L2 confirmed it: with the tree builder's trees below the gates, a gated group came 35 to 50 ps after release 1.0's latest flops. Fourteen structures of the clock stage were tried on one placement (runs/low_power.rst, Clock stage trials). The clock stage now used (C14) lets each gate drive its flops itself from their middle, with no tree below it, and gives parts of more than 24 flops the strongest gate; on the clock stage's own database (run L4) it met insertion and skew in `func`, and missed `scan_clk` insertion in `shift` by 8 ps there. The tree builder left a few gates' clock pins unconnected on that structure (13 in run L3, which was stopped); the clock stage now hangs such a gate on its feed tree's nearest net, and stops if it cannot. Run L5 took this clock stage (C15) to sign-off: insertion, skew and the port registers' skew were met in every domain and mode, but the 16 gates that drive 12 to 44 flops each left 176 of those flops' clock pins over the 60 ps clock slew limit at TT, which no step of the flow judges. ICGx8DC, the kit's strongest gate, already drives the largest of them, so the fix is a second gate or a buffer below the gate for those groups; neither has been built or run yet.
 
 Release 1.0's final database was rebuilt from this checkout's shared flow byte for byte (runs B1 at ca5a83b and B2 at db794c8: sha256 d0edc97e..., F6's), so the files that release 2.0 touched leave release 1.0's stages as they were.
 
@@ -110,7 +118,10 @@ Changes after the freeze:
 
 tb/pending holds the open items of the sign-off command, one list for all releases. Still open:
 
-- Release 2.0 is not signed off (above). Run L5 of the current flow (clock stage C15 and the slew stage) ended with the session in its ECO stage; on run L2's earlier clock stage it missed insertion (360.7 ps), skew (99.1 ps), one port register's skew (53.2 ps) and one net's slew, and its views are not yet in `handoff/lp/`. The `[[rebuilt]]` entries compare the built views with `handoff/lp/`, so the views must be committed from the final database before the sign-off run that is to pass. The slew stage's margin of 20% was set from the one net seen in L2 and L5, not from a study of the estimate's error.
+- Release 2.0 is not signed off (above). Run L5's sign-off failed only the clock slew limit at TT (86.1 ps, at most 60, on 176 flops' clock pins behind 16 local gates). The clock stage gives a gate with up to 44 flops no tree below it, and neither the clock stage nor the ECO stage looks at clock slew at TT; the fix (a second gate or a buffer below the gate for those groups, then the ECO stage's timing repair, since setup stands at +0.46 ps) has not been built.
+- The feed trees that drive the local gates' clock pins reach 130.8 ps of slew at TT (one BUFx24 with 14 gates), by a script run once on L5's final database and sign-off's TT extraction. Sign-off's clocks check counts only register clock pins, so it does not judge them; the requirement's limit is taken here to apply to the trees as well, and they need the same fix.
+- Run L5 is not one make command on one commit: its stages up to the detailed route ran at 8 threads in a clean clone of db794c8, the slew stage (added at fe4b928 and a94302c) and every later stage at 12 threads, and the sign-off at 917296b after the views were committed. None of those later commits changed an input of an earlier stage, but the routing stages' results depend on the thread count, so a clean checkout of one commit at one thread count has not yet been shown to give L5's database. Such a run takes about seven hours here, with release 1.0's final database built beside it.
+- The slew stage's margin of 20% was set from the one net seen in L2 and L5, not from a study of the estimate's error. Setup closed at +0.46 ps, against +5.0 ps in release 1.0: the ECO stage repairs any path under 3 ps, but its check after the last routing accepts any slack of 0 or more: the last round's repair estimated +6.2 ps, and its routed database read +0.46 ps.
 
 - No simulation exercises the capture protocol (DR-43 in doc/design_review.rst). Its gate, reset and SRAM cases rest on the interface note and on timing.
 - The capture ECO's repair, incremental route and fill around new cells were not exercised, because nothing in capture needed repair. They are the flow's own ECO steps, which F4 to F7 ran.
