@@ -86,6 +86,11 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     if {$setup < 0 || $hold < 0} {
       set round_met 0
     }
+    # Release 2.0's local gates over the clock slew limit (ECO_GATE_SLEW) count as a miss too.
+    if {[regexp {split (\d+)} $status -> split] && $split > 0} {
+      puts "ECO round $round, $mode: $split local gates over the clock slew limit[expr {$check_only ? {} : {, split}}]"
+      set round_met 0
+    }
     if {$cells > 0} {
       set database $work/$name.odb
       incr changed $cells
@@ -141,7 +146,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
 }
 
 if {!$met} {
-  puts "FAIL ECO: timing not met after $max_rounds rounds, $total_added cells added, $total_resized resized"
+  puts "FAIL ECO: timing or the local gates' clock slew not met after $max_rounds rounds, $total_added cells added, $total_resized resized"
   exit 1
 }
 

@@ -48,7 +48,53 @@ puts $status "before $mode [format %.2f $setup_wns] [format %.2f $hold_wns]"
 # The hold views agreed, so hold keeps its floor at 0.
 set setup_floor [expr {$mode eq "func" ? 3.0 : 0.0}]
 set hold_floor 0.0
-if {$setup_wns >= $setup_floor && $hold_wns >= $hold_floor} {
+
+# LOCAL GATES' CLOCK SLEW (release 2.0, with ECO_GATE_SLEW set)
+# A local gate of release 2.0 drives its flops itself, with no tree below it. In run L5, 16 gates of
+# 12 to 44 flops left 176 clock pins over sign-off's clock slew limit of 60 ps at TT, up to 86.1 ps;
+# on the same extraction the slow corner read 1.11 to 1.42 times the typical slew. In the functional
+# session of each repair round, every local gate whose worst clock pin exceeds ECO_GATE_SLEW (ps, the
+# worst over the loaded corners, which is the slow one) is split: its clock pins are halved by
+# location, and a clone on the same clock, enable and test enable drives the second half from its
+# middle. The next round judges the split groups on their routed wires. Release 1.0 leaves the
+# setting unset, and its regional gates are never split.
+set split_limit [expr {[info exists ::env(ECO_GATE_SLEW)] && $::env(ECO_GATE_SLEW) ne "" && $mode eq "func" ?
+  $::env(ECO_GATE_SLEW) : ""}]
+set split_gates {}
+if {$split_limit ne ""} {
+  set over 0
+  set worst_all 0.0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_ctrl.* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 890 "ECO round $round: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $worst_all} {
+      set worst_all $worst
+    }
+    if {$worst > $split_limit} {
+      lappend split_gates $inst
+      utl::info FLW 891 [format "ECO round %s: local gate %s (%s) drives a clock pin at %.1f ps, over %s" \
+        $round [$inst getName] [[$inst getMaster] getName] $worst $split_limit]
+    }
+  }
+  utl::info FLW 892 [format "ECO round %s: %d local gates over the clock slew limit of %s ps, the worst clock pin at %.1f ps" \
+    $round [llength $split_gates] $split_limit $worst_all]
+  puts $status "split [llength $split_gates]"
+}
+
+if {$setup_wns >= $setup_floor && $hold_wns >= $hold_floor && [llength $split_gates] == 0} {
   puts $status "changed 0 added 0 resized 0"
   close $status
   utl::info FLW 860 "ECO round $round, $mode: setup and hold met at every corner, no change"
@@ -73,13 +119,66 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The split gates' clones, before the timing repair, which then sees them.
+proc split_half {iterms} {
+  set points [lmap iterm $iterms {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+set split_count 0
+foreach gate $split_gates {
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] < 2} {
+    utl::warn FLW 893 "ECO round $round: local gate [$gate getName] drives one clock pin and cannot be split"
+    continue
+  }
+  lassign [split_half $loads] kept moved
+  for {set index 0} {[$block findInst [$gate getName]_split_$index] ne "NULL"} {incr index} {}
+  set name [$gate getName]_split_$index
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  # The clone starts at the middle of its clock pins, and the gate moves to the middle of its own;
+  # both are legalized below with the other changed cells.
+  foreach {inst part} [list $clone $moved $gate $kept] {
+    set sx 0
+    set sy 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+    }
+    $inst setLocation [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 894 "ECO round $round: [$gate getName] split, [llength $kept] clock pins kept, [llength $moved] on $name"
+  incr split_count
+}
+
 # Existing buffers stay and no pin is swapped, so every net that changes touches a new or resized
 # cell, and the routes of the rest are kept.
-if {$mode eq "func" && $setup_wns < $setup_floor} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-}
-if {$hold_wns < $hold_floor} {
-  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+# A session that split gates repairs no timing: the estimator stops on the new clock nets
+# (EST-0104, inconsistent parasitics state), and the next round judges them on their routed wires.
+if {$split_count == 0} {
+  if {$mode eq "func" && $setup_wns < $setup_floor} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  }
+  if {$hold_wns < $hold_floor} {
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  }
 }
 
 set added {}
@@ -92,7 +191,7 @@ foreach inst [$block getInsts] {
     lappend resized $inst
   }
 }
-set changed [concat $added $resized]
+set changed [lsort -unique [concat $added $resized $split_gates]]
 
 # LEGALIZE THE CHANGED CELLS ONLY
 # Every other placed cell is locked while the placer runs, so that no routed cell moves.

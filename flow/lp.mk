@@ -3,11 +3,18 @@
 # the gate list, release 1.0's outline and a clock stage that builds trees behind the local gates. Every
 # other stage is release 1.0's rule, run with these settings, so `make lp-TARGET` runs TARGET for it.
 LP_BUILD = build/lp
+# The ECO stage splits a local gate whose worst clock pin exceeds this slew (ps, at the slow corner, on
+# its own extraction): sign-off limits clock slew to 60 ps at TT, and the slow corner read 1.11 to 1.42
+# times the typical slew on run L5's gates.
+ECO_GATE_SLEW ?= 60
+# A round that splits gates leaves the timing repair to the next round, so the revision takes one more.
+LP_ECO_ROUNDS ?= 4
 LP_RESULTS = $(LP_BUILD)/results/asap7/gwadar_swdp/lp
 LP_BASE_STAT = build/flow/reports/asap7/gwadar_swdp/base/synth_stat.txt
 LP_VARS = FLOW_VARIANT=lp BUILD=$(LP_BUILD) FLOW_CONFIG=flow/config_lp.mk CTS_SCRIPT=flow/cts_lp.tcl \
 	FLOORPLAN_STAT=$(LP_BASE_STAT) FLOORPLAN_INPUTS=$(LP_BASE_STAT) SYNTH_INPUTS="flow/synth_lp.tcl flow/lp_gates.txt" \
-	HANDOFF=build/handoff_lp HANDOFF_WORK=$(LP_BUILD)/handoff EARLY_CONFIG=signoff/gwadar_swdp_lp.toml ECO_SOURCE=5_2_slew
+	HANDOFF=build/handoff_lp HANDOFF_WORK=$(LP_BUILD)/handoff EARLY_CONFIG=signoff/gwadar_swdp_lp.toml ECO_SOURCE=5_2_slew \
+	ECO_GATE_SLEW=$(ECO_GATE_SLEW) ECO_ROUNDS=$(LP_ECO_ROUNDS)
 LP = $(MAKE) --no-print-directory $(LP_VARS)
 
 .PHONY: lp-census ci-lp
