@@ -303,3 +303,12 @@ The logic and its clocks draw 62.6% of release 1.0's figure (L2: 61.6%); the clo
 
 The one miss is the clock slew limit of 60 ps at TT, which the flow's repairs do not look at. A script that reads sign-off's TT extraction and the final database (not committed; run once) found the 176 pins behind 16 local gates, each driving its flops with no tree below it: 11 ICGx8DC gates with 32 to 44 flops each (the worst, ``_119394_``, 42 flops, 38 of them over, up to 86.1 ps) and 5 ICGx4 gates with 12 to 24 flops (up to 81.1 ps). ICGx8DC is the kit's strongest gate, so these groups need a second gate or a buffer below the gate, not a larger cell. The same script found the feed trees that drive the local gates' clock pins at up to 130.8 ps at TT (``clkbuf_1_0__f_clock_gates_4``, a BUFx24 with 14 gates); the sign-off check counts only register clock pins and does not judge those.
 
+
+Clock slew repair in the ECO stage
+----------------------------------
+
+The flow's extraction of L5's final database reads the same clock slew at TT as sign-off's (86.07 ps at ``_119394_``'s worst flop, and 176 register clock pins over 60 ps), so the ECO stage, which already works on its own extraction with the typical corner loaded, can judge it. On that extraction the slow corner read 1.11 to 1.42 times the typical slew at the gates' clock pins. The ECO stage's functional session (``flow/eco_repair.tcl``) now takes a clock slew limit for release 2.0, ``ECO_GATE_SLEW`` = 60 ps at the slow corner (about 54 ps or less at TT): every local gate whose worst clock pin exceeds it is split, its clock pins halved by location under a clone on the same clock, enable and test enable, and the clone and the gate each placed at the middle of their halves and legalized with the other changed cells. A session that splits gates repairs no timing, since the estimator stopped on the new clock nets (``EST-0104, inconsistent parasitics state``) when the repair ran after the split; the next round judges them on their routed wires, and a gate still over the limit in the check-only round fails the stage as a timing miss does. Release 2.0 takes four rounds for that. Release 1.0 leaves the setting unset, so its sessions run as before.
+
+A trial of the step, outside the flow, started from L5's last routed ECO database before fill (round 3's routing) and its extraction. The step found 58 local gates over 60 ps at the slow corner (the worst clock pin at 95.4 ps) and placed 58 clones (43 ICGx8DC, 15 ICGx4), the largest move 15.2 um. On a database with fill, as first tried on L5's ``5_route.odb``, the legalizer could not place 56 of the 116 moved cells (``DPL-0036``): the step needs the ECO rounds' databases, which have no fill yet. The changed nets' detailed route stopped on ``DRT-1231`` at ``g_port[3].u_ingress.queue_q[176]``'s ``SE`` pin, an unchanged scan flop, as in every ECO routing so far; with that net released, as the ECO stage does, the router started from 2,637 violations after its first iteration.
+
+The routing ended with 0 violations in 2,036 s at 10 threads. On its extraction, with the sign-off's TT libraries loaded one corner alone, no register clock pin was over 60 ps at TT any more: the worst local gate's clock pin read 53.1 ps (``_119365__clone_1``, 26 flops; before the split 86.1 ps at ``_119394_``). At the slow corner three gates stood 0.1 to 0.9 ps over the step's own limit of 60 ps, which the next round would split again. The check-only timing sessions on the same extraction read setup at +1.71 ps in ``func`` (before: +0.46 ps) and hold at -27.63 ps in both modes, on scan inputs of port 2's holding entries (``g_port[2].u_ingress.hold_beat3_q[62]``'s ``SI``): the split groups' flops now launch earlier, and the ECO stage's next round repairs hold. The feed trees that drive the local gates' clock pins carry the clones' pins too, and read up to 158.1 ps at TT after the split (130.8 ps before; 25 feed nets over 60 ps), which sign-off's clocks check does not judge. This trial ran outside the flow and its database is not the revision's; a run of the ECO stage with the step has not been made.
