@@ -100,7 +100,7 @@ Where the gated groups arrive was the revision's main risk, and L2 confirmed it:
 
 Release 1.0's final database was rebuilt from this checkout's shared flow byte for byte (runs B1 at ca5a83b and B2 at db794c8: sha256 d0edc97e..., F6's), so the files that release 2.0 touched leave release 1.0's stages as they were.
 
-`make signoff-lp` runs the revision's flow (`make lp-TARGET` runs any flow target for it, in `build/lp`), its views in `build/handoff_lp`, its sign-off and its own checks. Releases 1.0 and 1.1 stay `make signoff` and `make signoff-capture`. Their stage scripts were touched only where a local gate would be taken for a regional one: the clock trunk and the clock trim take the regional gates by name, and the trim's tree walk passes through local gates. Run B1 rebuilt release 1.0's final database byte for byte with them.
+`make signoff-lp` runs the revision's flow (`make lp-TARGET` runs any flow target for it, in `build/lp`), its views in `build/handoff_lp`, its sign-off and its own checks. Releases 1.0 and 1.1 stay `make signoff` and `make signoff-capture`. Their stage scripts were touched only where a local gate would be taken for a regional one, and for the ECO stage's gate split: the clock trunk and the clock trim take the regional gates by name, the trim's tree walk passes through local gates, and the ECO scripts split gates only with `ECO_GATE_SLEW` set, which release 1.0's rule leaves unset. Run B1 rebuilt release 1.0's final database byte for byte with the first two; the ECO scripts were touched after runs B1 and B2. runs/low_power.rst (Files of the revision) lists every file added and touched since release 1.1's sign-off commit.
 
 CI now runs release 2.0's flow through its global placement, with release 1.0's synthesis beside the revision's, since it gives the outline. Release 1.0's global placement and its checks made way; its stages are frozen, and `make signoff` still rebuilds them.
 
