@@ -336,3 +336,25 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - 68,676 (synthesis); 85,615 placed
      - 12,311
      - low_power.rst
+   * - B3
+     - ``make final FLOW_THREADS=12`` in a clean clone of b36ac78 (the ECO scripts with the gate split)
+     - detailed route (stopped at 07:58 so that L6 had the machine; it could not reach the final database before the session's end)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - low_power.rst
+   * - L6
+     - ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L6`` in a clean clone of c38304f, with the ECO stage's gate split
+     - placement when this row was written (started 07:37); the session's end stops it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - low_power.rst
