@@ -301,7 +301,7 @@ The power check on the sustained workload gave:
 
 The logic and its clocks draw 62.6% of release 1.0's figure (L2: 61.6%); the clock network draws 0.57 mW more than in L2, since each local gate now drives its flops itself. Setup slack at sign-off was +0.46 ps (``func`` SS, into ``g_port[1].u_ingress.done_pointer_q[2]``) and hold slack +4.16 ps (``shift`` FF); the ECO stage's own extraction read the same +0.46 ps.
 
-The one miss is the clock slew limit of 60 ps at TT, which the flow's repairs do not look at. A script that reads sign-off's TT extraction and the final database (not committed; run once) found the 176 pins behind 16 local gates, each driving its flops with no tree below it: 11 ICGx8DC gates with 32 to 44 flops each (the worst, ``_119394_``, 42 flops, 38 of them over, up to 86.1 ps) and 5 ICGx4 gates with 12 to 24 flops (up to 81.1 ps). ICGx8DC is the kit's strongest gate, so these groups need a second gate or a buffer below the gate, not a larger cell. The same script found the feed trees that drive the local gates' clock pins at up to 130.8 ps at TT (``clkbuf_1_0__f_clock_gates_4``, a BUFx24 with 14 gates); the sign-off check counts only register clock pins and does not judge those.
+The one miss is the clock slew limit of 60 ps at TT, which the flow's repairs do not look at. A script that reads sign-off's TT extraction and the final database (not committed) found the 176 pins behind 16 local gates, each driving its flops with no tree below it: 11 ICGx8DC gates with 32 to 44 flops each (the worst, ``_119394_``, 42 flops, 38 of them over, up to 86.1 ps) and 5 ICGx4 gates with 12 to 24 flops (up to 81.1 ps). ICGx8DC is the kit's strongest gate, so these groups need a second gate or a buffer below the gate, not a larger cell. The same script found the feed trees that drive the local gates' clock pins at up to 130.8 ps at TT (``clkbuf_1_0__f_clock_gates_4``, a BUFx24 with 14 gates); the sign-off check counts only register clock pins and does not judge those.
 
 
 Clock slew repair in the ECO stage
