@@ -349,7 +349,7 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - low_power.rst
    * - L6
      - ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L6`` in a clean clone of c38304f, with the ECO stage's gate split
-     - placement when this row was written (started 07:37); the session's end stops it
+     - clock stage at 08:19 (started 07:37), the same figures as L5's there; the session's end stops it in the shift-mode stage
      - -
      - -
      - -
