@@ -324,4 +324,6 @@ Files of the revision
 
 Runs B1 (ca5a83b) and B2 (db794c8) rebuilt release 1.0's final database byte for byte with the shared files as they stood then; the ECO scripts were touched after both.
 
-Run B3 was ``make final FLOW_THREADS=12`` in a clean clone of b36ac78, to show that release 1.0's final database still comes out byte for byte with the touched ECO scripts. It was stopped in its detailed route at 07:58, since it could not reach the final database before the session's end (release 1.0's detailed route and ECO stage took 47 and 68 minutes in B2), and it has shown nothing. Run L6 is ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L6`` in a clean clone of c38304f, one commit at one thread count from synthesis on, with the gate split in its ECO stage; it started at 07:37 and finished its clock stage at 08:19 with L5's figures there (166 clones, 292 gates on ICGx8DC, 7 gates rehung, hold at -12.1 ps at SS and -33.7 ps at FF after repair), and was in the shift-mode stage when this record was written. The session's end stops it; make resumes it from its last finished stage where its build folder survives.
+Run B3 was ``make final FLOW_THREADS=12`` in a clean clone of b36ac78, to show that release 1.0's final database still comes out byte for byte with the touched ECO scripts. It was stopped in its detailed route at 07:58 at the end of one session, and in the next make resumed it from its last finished stage, the global route, in the same build folder, at nice 19 beside L6. Its ECO stage ran as B2's did (the same slacks, ``DRT-1231`` on the same scan flop's ``SE`` pin, 31 cells added and 13 resized in one round), and its ``6_final.odb`` has the sha256 d0edc97e2f8e488f8385c69da580813edd931fb86d384a41986bc2e002877a39, that of B1 and B2. Release 1.0's stages therefore still give F6's database with the gate split in the shared ECO scripts.
+
+Run L6 is ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L6`` in a clean clone of c38304f, one commit at one thread count from synthesis on, with the gate split in its ECO stage; it started at 07:37 and finished its clock stage at 08:19 with L5's figures there (166 clones, 292 gates on ICGx8DC, 7 gates rehung, hold at -12.1 ps at SS and -33.7 ps at FF after repair), and was in the shift-mode stage when this record was written. The session's end stops it; make resumes it from its last finished stage where its build folder survives.

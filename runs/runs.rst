@@ -338,7 +338,7 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - low_power.rst
    * - B3
      - ``make final FLOW_THREADS=12`` in a clean clone of b36ac78 (the ECO scripts with the gate split)
-     - detailed route (stopped at 07:58 so that L6 had the machine; it could not reach the final database before the session's end)
+     - final database, sha256 d0edc97e..., byte for byte B1's and B2's (stopped in its detailed route at 07:58, resumed by make from its global route in the next session, at nice 19 beside L6)
      - -
      - -
      - -

@@ -98,7 +98,7 @@ The layout and clock-net pictures of release 2.0 are those of run L5's final dat
 
 Where the gated groups arrive was the revision's main risk, and L2 confirmed it: with the tree builder's trees below the gates, a gated group came 35 to 50 ps after release 1.0's latest flops. Fourteen structures of the clock stage were tried on one placement (runs/low_power.rst, Clock stage trials). The clock stage now used (C14, and C15, which adds the rehang below) lets each gate drive its flops itself from their middle, with no tree below it, and gives parts of more than 24 flops the strongest gate; on the clock stage's own database (run L4) it met insertion and skew in `func`, and missed `scan_clk` insertion in `shift` by 8 ps there. The tree builder left a few gates' clock pins unconnected on that structure (13 in run L3, which was stopped); the clock stage now hangs such a gate on its feed tree's nearest net, and stops if it cannot. Run L5 took this clock stage (C15) to sign-off: insertion, skew and the port registers' skew were met in every domain and mode, but the 16 gates that drive 12 to 44 flops each left 176 of those flops' clock pins over the 60 ps clock slew limit at TT, which no step of the flow judges. ICGx8DC, the kit's strongest gate, already drives the largest of them, so the fix is a second gate. The ECO stage now takes it (`flow/eco_repair.tcl`, with `ECO_GATE_SLEW` = 60 ps at the slow corner, set for release 2.0 only): in each round's functional session it splits every local gate whose worst clock pin exceeds the limit on the routed extraction, halving its clock pins by location under a clone on the same clock, enable and test enable, and leaves that round's timing repair to the next round (4 rounds for release 2.0). A trial of the step outside the flow, on L5's last routed ECO database, split 58 gates, routed the changes with no violation, and left no register clock pin over 60 ps at TT (worst 53.1 ps), with setup at +1.71 ps and hold at -27.63 ps for the next round to repair (runs/low_power.rst, Clock slew repair in the ECO stage). No run of the stage has reached sign-off.
 
-Release 1.0's final database was rebuilt from this checkout's shared flow byte for byte (runs B1 at ca5a83b and B2 at db794c8: sha256 d0edc97e..., F6's), so the files that release 2.0 touched up to db794c8 leave release 1.0's stages as they were; the ECO scripts touched later have not been through such a run (below).
+Release 1.0's final database was rebuilt from this checkout's shared flow byte for byte (runs B1 at ca5a83b, B2 at db794c8 and B3 at b36ac78, after the ECO scripts took the gate split: sha256 d0edc97e..., F6's), so the files that release 2.0 touched leave release 1.0's stages as they were.
 
 `make signoff-lp` runs the revision's flow (`make lp-TARGET` runs any flow target for it, in `build/lp`), its views in `build/handoff_lp`, its sign-off and its own checks. Releases 1.0 and 1.1 stay `make signoff` and `make signoff-capture`. Their stage scripts were touched only where a local gate would be taken for a regional one, and for the ECO stage's gate split: the clock trunk and the clock trim take the regional gates by name, the trim's tree walk passes through local gates, and the ECO scripts split gates only with `ECO_GATE_SLEW` set, which release 1.0's rule leaves unset. Run B1 rebuilt release 1.0's final database byte for byte with the first two; the ECO scripts were touched after runs B1 and B2. runs/low_power.rst (Files of the revision) lists every file added and touched since release 1.1's sign-off commit.
 
@@ -120,7 +120,7 @@ tb/pending holds the open items of the sign-off command, one list for all releas
 
 - Release 2.0 is not signed off (above). Run L5's sign-off failed only the clock slew limit at TT (86.1 ps, at most 60, on 176 flops' clock pins behind 16 local gates). The clock stage gives a gate with up to 44 flops no tree below it, and neither the clock stage nor the ECO stage looks at clock slew at TT; the ECO stage now splits such gates (Release 2.0, above), but no run of it has reached sign-off.
 - The feed trees that drive the local gates' clock pins reach 130.8 ps of slew at TT (one BUFx24 with 14 gates), by a script run on L5's final database and sign-off's TT extraction, and 158.1 ps after the trial's gate split, which hangs the clones on the same feeds. Sign-off's clock slew bar (60 ps at TT in ASAP7) is defined for registers' clock pins, so nothing binds these; slow edges at the gates' clock pins add delay and spread at every corner, and the feeds were left as they are.
-- Run L5 is not one make command on one commit: its stages up to the detailed route ran at 8 threads in a clean clone of db794c8, the slew stage (added at fe4b928 and a94302c) and every later stage at 12 threads, and the sign-off at 917296b after the views were committed. None of those later commits changed an input of an earlier stage, but the routing stages' results depend on the thread count, so a clean checkout of one commit at one thread count has not yet been shown to give L5's database. Such a run takes about seven hours here, with release 1.0's final database built beside it. Run L6, `make handoff-lp` in a clean clone of c38304f at 12 threads, started at the end of this session with the gate split, and had finished its clock stage with L5's figures there; run B3, which was to rebuild release 1.0's final database with the touched ECO scripts, was stopped in its detailed route, so that check is still to be made.
+- Run L5 is not one make command on one commit: its stages up to the detailed route ran at 8 threads in a clean clone of db794c8, the slew stage (added at fe4b928 and a94302c) and every later stage at 12 threads, and the sign-off at 917296b after the views were committed. None of those later commits changed an input of an earlier stage, but the routing stages' results depend on the thread count, so a clean checkout of one commit at one thread count has not yet been shown to give L5's database. Such a run takes about seven hours here, with release 1.0's final database built beside it. Run L6, `make handoff-lp` in a clean clone of c38304f at 12 threads, started at the end of this session with the gate split, and had finished its clock stage with L5's figures there. Run B3 rebuilt release 1.0's final database at b36ac78, with the gate split in the shared ECO scripts, byte for byte as B1 and B2 did.
 - The views in `handoff/lp/` are L5's. The `[[rebuilt]]` entries compare a run's built views with them, so the views of the run that is to pass are committed from its final database before its sign-off run, as L5's were.
 - The slew stage's margin of 20% was set from the one net seen in L2 and L5, not from a study of the estimate's error. Setup closed at +0.46 ps, against +5.0 ps in release 1.0: the ECO stage repairs any path under 3 ps, but its check after the last routing accepts any slack of 0 or more: the last round's repair estimated +6.2 ps, and its routed database read +0.46 ps.
 
