@@ -326,4 +326,40 @@ Runs B1 (ca5a83b) and B2 (db794c8) rebuilt release 1.0's final database byte for
 
 Run B3 was ``make final FLOW_THREADS=12`` in a clean clone of b36ac78, to show that release 1.0's final database still comes out byte for byte with the touched ECO scripts. It was stopped in its detailed route at 07:58 at the end of one session, and in the next make resumed it from its last finished stage, the global route, in the same build folder, at nice 19 beside L6. Its ECO stage ran as B2's did (the same slacks, ``DRT-1231`` on the same scan flop's ``SE`` pin, 31 cells added and 13 resized in one round), and its ``6_final.odb`` has the sha256 d0edc97e2f8e488f8385c69da580813edd931fb86d384a41986bc2e002877a39, that of B1 and B2. Release 1.0's stages therefore still give F6's database with the gate split in the shared ECO scripts.
 
-Run L6 is ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L6`` in a clean clone of c38304f, one commit at one thread count from synthesis on, with the gate split in its ECO stage; it started at 07:37 and finished its clock stage at 08:19 with L5's figures there (166 clones, 292 gates on ICGx8DC, 7 gates rehung, hold at -12.1 ps at SS and -33.7 ps at FF after repair), and was in the shift-mode stage when this record was written. The session's end stops it; make resumes it from its last finished stage where its build folder survives.
+Run L6 is ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L6`` in a clean clone of c38304f, one commit at one thread count from synthesis on, with the gate split in its ECO stage; it started at 07:37 and finished its clock stage at 08:19 with L5's figures there (166 clones, 292 gates on ICGx8DC, 7 gates rehung, hold at -12.1 ps at SS and -33.7 ps at FF after repair), and was in the shift-mode stage when that session ended. In the next session make resumed it from the clock stage's database in the same build folder: the shift-mode stage (30 min), the global route (34 min), the detailed route (about 60 min, 0 antenna violations) and the slew stage (26 buffers, 0 pins over their limit on its estimate) ran, and the ECO stage started at 11:04 with setup at -12.96 ps and hold at -3.66 ps in ``func`` after the clock trim. Its rounds, from ``build/lp/eco.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - ``func`` before repair (setup, hold, ps)
+     - Local gates split (worst clock pin at SS)
+     - ``shift`` before repair (hold, ps)
+     - Hold buffers added in ``shift``
+     - Route
+   * - 1
+     - -12.96, -3.66
+     - 58 (95.4 ps)
+     - -23.57
+     - 708
+     - DRT-1231 on ``g_port[3].u_ingress.queue_q[176]``'s ``SE``; 0 violations after routing that net again (32 min)
+   * - 2
+     - -12.01, -28.03
+     - 2 (61.4 ps, one of them a clone of round 1)
+     - -28.03
+     - 767
+     - DRT-1231 on the local gate ``_119401_``'s ``SE``; 0 violations after routing that net again
+   * - 3
+     - -11.90, -5.67
+     - 1 (60.1 ps)
+     - -22.42
+     - 114
+     - 0 violations (25 min)
+   * - 4
+     - -11.90, -26.81
+     - 1 (60.2 ps)
+     - stopped
+     - -
+     - -
+
+A round that splits a gate repairs no functional timing, so setup was never repaired; the fourth round split again, and the fifth, check-only round could only have failed the stage on setup. The run was stopped at 14:15. Two causes show in these rounds. First, the gates split in rounds 3 and 4 had not been over the limit in round 1: the neighbouring edits (the clones on the same feed nets, hold buffers) moved them from under 60 ps to 60.1 and 60.2 ps at SS, where sign-off's bar is 60 ps at TT, which the slow corner reads 1.11 to 1.42 times higher. A limit judged at the slow corner with no margin for such drift splits one marginal gate a round. Second, the shift mode's hold repair on the scan inputs of port 2's holding entries was undone by the next round's splits (704 endpoints again in round 2 after 708 buffers in round 1), since the shift session of a splitting round reads the clones' clock nets unrouted.

@@ -349,7 +349,7 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - low_power.rst
    * - L6
      - ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L6`` in a clean clone of c38304f, with the ECO stage's gate split
-     - clock stage at 08:19 (started 07:37), the same figures as L5's there; the session's end stops it in the shift-mode stage
+     - ECO stage, stopped at its fourth round at 14:15: every round split gates (58, 2, 1, 1; the last three at 60.1 to 61.4 ps at SS), and a round that splits repairs no functional timing, so setup stayed at -11.9 ps and the check-only fifth round could only fail. Resumed in its next session from the clock stage's database; shift 30 min, global route 34, detailed route about 60, slew stage about 35 (26 buffers), ECO rounds 45 to 50 min each
      - -
      - -
      - -
