@@ -362,4 +362,4 @@ Run L6 is ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L6`` in a clean clone of
      - -
      - -
 
-A round that splits a gate repairs no functional timing, so setup was never repaired; the fourth round split again, and the fifth, check-only round could only have failed the stage on setup. The run was stopped at 14:15. Two causes show in these rounds. First, the gates split in rounds 3 and 4 had not been over the limit in round 1: the neighbouring edits (the clones on the same feed nets, hold buffers) moved them from under 60 ps to 60.1 and 60.2 ps at SS, where sign-off's bar is 60 ps at TT, which the slow corner reads 1.11 to 1.42 times higher. A limit judged at the slow corner with no margin for such drift splits one marginal gate a round. Second, the shift mode's hold repair on the scan inputs of port 2's holding entries was undone by the next round's splits (704 endpoints again in round 2 after 708 buffers in round 1), since the shift session of a splitting round reads the clones' clock nets unrouted.
+A round that splits a gate repairs no functional timing, so setup was never repaired; the fourth round split again, and the fifth, check-only round could only have failed the stage on setup. The run was stopped at 14:12. Two causes show in these rounds. First, the gates split in rounds 3 and 4 had not been over the limit in round 1: the neighbouring edits (the clones on the same feed nets, hold buffers) moved them from under 60 ps to 60.1 and 60.2 ps at SS, where sign-off's bar is 60 ps at TT, which the slow corner reads 1.11 to 1.42 times higher. A limit judged at the slow corner with no margin for such drift splits one marginal gate a round. Second, the shift mode's hold repair on the scan inputs of port 2's holding entries was undone by the next round's splits (704 endpoints again in round 2 after 708 buffers in round 1), since the shift session of a splitting round reads the clones' clock nets unrouted.
