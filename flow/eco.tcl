@@ -87,6 +87,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
       set round_met 0
     }
     # Release 2.0's local gates over the clock slew limit (ECO_GATE_SLEW) count as a miss too.
+    set split 0
     if {[regexp {split (\d+)} $status -> split] && $split > 0} {
       puts "ECO round $round, $mode: $split local gates over the clock slew limit[expr {$check_only ? {} : {, split}}]"
       set round_met 0
@@ -96,6 +97,31 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
       incr changed $cells
       incr total_added $added
       incr total_resized $resized
+    }
+    # A session that splits gates repairs no timing (EST-0104 on the new clock nets), so a second
+    # functional session repairs it on the split database, with the clones' nets on their global
+    # routes, as the shift session reads them. Run L6 left setup at -11.9 ps through four rounds
+    # that each split a gate and so never repaired it.
+    if {$split > 0 && !$check_only} {
+      set name round${round}_${mode}_repair
+      session ${name}_extract flow/eco_extract.tcl [list ECO_INPUT $database ECO_SPEF $work/$name.spef]
+      set extracted $database
+      set spef $work/$name.spef
+      session $name flow/eco_repair.tcl [list ECO_MODE $mode ECO_ROUND $round ECO_INPUT $database \
+        ECO_SPEF $spef ECO_OUTPUT $work/$name.odb ECO_STATUS $work/$name.status ECO_SPLIT_OFF 1]
+      set status [read_status $work/$name.status]
+      if {![regexp {before \S+ (\S+) (\S+)} $status -> setup hold] ||
+          ![regexp {changed (\d+) added (\d+) resized (\d+)} $status -> cells added resized]} {
+        puts "FAIL ECO round $round, $mode: unreadable status $work/$name.status"
+        exit 1
+      }
+      puts "ECO round $round, $mode after the split, before repair: setup WNS $setup ps, hold WNS $hold ps; $added cells added, $resized resized"
+      if {$cells > 0} {
+        set database $work/$name.odb
+        incr changed $cells
+        incr total_added $added
+        incr total_resized $resized
+      }
     }
   }
 

@@ -52,14 +52,29 @@ set hold_floor 0.0
 # LOCAL GATES' CLOCK SLEW (release 2.0, with ECO_GATE_SLEW set)
 # A local gate of release 2.0 drives its flops itself, with no tree below it. In run L5, 16 gates of
 # 12 to 44 flops left 176 clock pins over sign-off's clock slew limit of 60 ps at TT, up to 86.1 ps;
-# on the same extraction the slow corner read 1.11 to 1.42 times the typical slew. In the functional
-# session of each repair round, every local gate whose worst clock pin exceeds ECO_GATE_SLEW (ps, the
-# worst over the loaded corners, which is the slow one) is split: its clock pins are halved by
-# location, and a clone on the same clock, enable and test enable drives the second half from its
-# middle. The next round judges the split groups on their routed wires. Release 1.0 leaves the
-# setting unset, and its regional gates are never split.
-set split_limit [expr {[info exists ::env(ECO_GATE_SLEW)] && $::env(ECO_GATE_SLEW) ne "" && $mode eq "func" ?
-  $::env(ECO_GATE_SLEW) : ""}]
+# this session's typical corner read the same 86.1 ps on L5's extraction. In the functional session of
+# each repair round, every local gate whose worst clock pin exceeds ECO_GATE_SLEW (ps, at the typical
+# corner, where sign-off judges clock slew) is split: its clock pins are halved by location, and a
+# clone on the same clock, enable and test enable drives the second half from its middle. The next
+# round judges the split groups on their routed wires. Run L6 judged the gates at the slow corner,
+# which reads 1.11 to 1.42 times the typical slew, with no margin: each later round then split one or
+# two gates that other edits had moved from under 60 ps to 60.1 to 61.4 ps at SS, about 44 ps at TT.
+# ECO_SPLIT_OFF leaves the gates as they are (the repair session that follows a split). Release 1.0
+# leaves ECO_GATE_SLEW unset, and its regional gates are never split.
+set split_limit [expr {[info exists ::env(ECO_GATE_SLEW)] && $::env(ECO_GATE_SLEW) ne "" && $mode eq "func" &&
+  ![info exists ::env(ECO_SPLIT_OFF)] ? $::env(ECO_GATE_SLEW) : ""}]
+
+# The worst slew of a pin at the typical corner, from report_slews (rise and fall, min:max each).
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes typical -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall] ||
+      ![string is double -strict $rise] || ![string is double -strict $fall]} {
+    utl::error FLW 895 "ECO: unreadable slew of [get_full_name $pin] at the typical corner: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
 set split_gates {}
 if {$split_limit ne ""} {
   set over 0
@@ -68,6 +83,8 @@ if {$split_limit ne ""} {
     if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_ctrl.* [$inst getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
+    # slew_max is the worst over the loaded corners, the typical one among them, so a pin under the
+    # limit there is under it at the typical corner too, and only the others are read there.
     set worst 0.0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -76,6 +93,9 @@ if {$split_limit ne ""} {
         utl::error FLW 890 "ECO round $round: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
       set slew [get_property $pin slew_max]
+      if {$slew > $split_limit} {
+        set slew [typical_slew $pin]
+      }
       if {$slew > $worst} {
         set worst $slew
       }
@@ -85,11 +105,11 @@ if {$split_limit ne ""} {
     }
     if {$worst > $split_limit} {
       lappend split_gates $inst
-      utl::info FLW 891 [format "ECO round %s: local gate %s (%s) drives a clock pin at %.1f ps, over %s" \
+      utl::info FLW 891 [format "ECO round %s: local gate %s (%s) drives a clock pin at %.1f ps at the typical corner, over %s" \
         $round [$inst getName] [[$inst getMaster] getName] $worst $split_limit]
     }
   }
-  utl::info FLW 892 [format "ECO round %s: %d local gates over the clock slew limit of %s ps, the worst clock pin at %.1f ps" \
+  utl::info FLW 892 [format "ECO round %s: %d local gates over the clock slew limit of %s ps at the typical corner, every clock pin at most %.1f ps there" \
     $round [llength $split_gates] $split_limit $worst_all]
   puts $status "split [llength $split_gates]"
 }

@@ -3,11 +3,13 @@
 # the gate list, release 1.0's outline and a clock stage that builds trees behind the local gates. Every
 # other stage is release 1.0's rule, run with these settings, so `make lp-TARGET` runs TARGET for it.
 LP_BUILD = build/lp
-# The ECO stage splits a local gate whose worst clock pin exceeds this slew (ps, at the slow corner, on
-# its own extraction): sign-off limits clock slew to 60 ps at TT, and the slow corner read 1.11 to 1.42
-# times the typical slew on run L5's gates.
-ECO_GATE_SLEW ?= 60
-# A round that splits gates leaves the timing repair to the next round, so the revision takes one more.
+# The ECO stage splits a local gate whose worst clock pin exceeds this slew (ps, at the typical corner,
+# on its own extraction, which read L5's 86.1 ps as sign-off did). Sign-off limits clock slew to 60 ps
+# at TT; 5 ps are left for later edits, since in run L6 the clones and hold buffers of one round moved
+# unsplit gates by up to 1.4 ps at the slow corner before the next.
+ECO_GATE_SLEW ?= 55
+# A round that splits gates routes them before the next round judges them, so the revision takes one
+# round more than release 1.0.
 LP_ECO_ROUNDS ?= 4
 LP_RESULTS = $(LP_BUILD)/results/asap7/gwadar_swdp/lp
 LP_BASE_STAT = build/flow/reports/asap7/gwadar_swdp/base/synth_stat.txt
