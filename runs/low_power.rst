@@ -307,11 +307,13 @@ The one miss is the clock slew limit of 60 ps at TT, which the flow's repairs do
 Clock slew repair in the ECO stage
 ----------------------------------
 
-The flow's extraction of L5's final database reads the same clock slew at TT as sign-off's (86.07 ps at ``_119394_``'s worst flop, and 176 register clock pins over 60 ps), so the ECO stage, which already works on its own extraction with the typical corner loaded, can judge it. On that extraction the slow corner read 1.11 to 1.42 times the typical slew at the gates' clock pins. The ECO stage's functional session (``flow/eco_repair.tcl``) now takes a clock slew limit for release 2.0, ``ECO_GATE_SLEW`` = 60 ps at the slow corner (about 54 ps or less at TT): every local gate whose worst clock pin exceeds it is split, its clock pins halved by location under a clone on the same clock, enable and test enable, and the clone and the gate each placed at the middle of their halves and legalized with the other changed cells. A session that splits gates repairs no timing, since the estimator stopped on the new clock nets (``EST-0104, inconsistent parasitics state``) when the repair ran after the split; the next round judges them on their routed wires, and a gate still over the limit in the check-only round fails the stage as a timing miss does. Release 2.0 takes four rounds for that. Release 1.0 leaves the setting unset, so its sessions run as before.
+The flow's extraction of L5's final database reads the same clock slew at TT as sign-off's (86.07 ps at ``_119394_``'s worst flop, and 176 register clock pins over 60 ps), so the ECO stage, which already works on its own extraction with the typical corner loaded, can judge it. On that extraction the slow corner read 1.11 to 1.42 times the typical slew at the gates' clock pins. The ECO stage's functional session (``flow/eco_repair.tcl``) now takes a clock slew limit for release 2.0, ``ECO_GATE_SLEW``, first 60 ps at the slow corner (about 54 ps or less at TT; changed after run L6, below): every local gate whose worst clock pin exceeds it is split, its clock pins halved by location under a clone on the same clock, enable and test enable, and the clone and the gate each placed at the middle of their halves and legalized with the other changed cells. A session that splits gates repairs no timing, since the estimator stopped on the new clock nets (``EST-0104, inconsistent parasitics state``) when the repair ran after the split; the next round judges them on their routed wires, and a gate still over the limit in the check-only round fails the stage as a timing miss does. Release 2.0 takes four rounds for that. Release 1.0 leaves the setting unset, so its sessions run as before.
 
 A trial of the step, outside the flow, started from L5's last routed ECO database before fill (round 3's routing) and its extraction. The step found 58 local gates over 60 ps at the slow corner (the worst clock pin at 95.4 ps) and placed 58 clones (43 ICGx8DC, 15 ICGx4), the largest move 15.2 um. On a database with fill, as first tried on L5's ``5_route.odb``, the legalizer could not place 56 of the 116 moved cells (``DPL-0036``): the step needs the ECO rounds' databases, which have no fill yet. The changed nets' detailed route stopped on ``DRT-1231`` at ``g_port[3].u_ingress.queue_q[176]``'s ``SE`` pin, an unchanged scan flop, as in every ECO routing so far; with that net released, as the ECO stage does, the router started from 2,637 violations after its first iteration.
 
-The routing ended with 0 violations in 2,036 s at 10 threads. On its extraction, with the sign-off's TT libraries loaded one corner alone, no register clock pin was over 60 ps at TT any more: the worst local gate's clock pin read 53.1 ps (``_119365__clone_1``, 26 flops; before the split 86.1 ps at ``_119394_``). At the slow corner three gates stood 0.1 to 0.9 ps over the step's own limit of 60 ps, which the next round would split again. The check-only timing sessions on the same extraction read setup at +1.71 ps in ``func`` (before: +0.46 ps) and hold at -27.63 ps in both modes, on scan inputs of port 2's holding entries (``g_port[2].u_ingress.hold_beat3_q[62]``'s ``SI``): the split groups' flops now launch earlier, and the ECO stage's next round repairs hold. The feed trees that drive the local gates' clock pins carry the clones' pins too, and read up to 158.1 ps at TT after the split (130.8 ps before; 25 feed nets over 60 ps), which sign-off's clocks check does not judge. This trial ran outside the flow and its database is not the revision's; a run of the ECO stage with the step has not been made.
+The routing ended with 0 violations in 2,036 s at 10 threads. On its extraction, with the sign-off's TT libraries loaded one corner alone, no register clock pin was over 60 ps at TT any more: the worst local gate's clock pin read 53.1 ps (``_119365__clone_1``, 26 flops; before the split 86.1 ps at ``_119394_``). At the slow corner three gates stood 0.1 to 0.9 ps over the step's own limit of 60 ps, which the next round would split again. The check-only timing sessions on the same extraction read setup at +1.71 ps in ``func`` (before: +0.46 ps) and hold at -27.63 ps in both modes, on scan inputs of port 2's holding entries (``g_port[2].u_ingress.hold_beat3_q[62]``'s ``SI``): the split groups' flops now launch earlier, and the ECO stage's next round repairs hold. The feed trees that drive the local gates' clock pins carry the clones' pins too, and read up to 158.1 ps at TT after the split (130.8 ps before; 25 feed nets over 60 ps), which sign-off's clocks check does not judge. This trial ran outside the flow and its database is not the revision's.
+
+Run L6 (below) ran the step in the ECO stage and showed two faults of it: judged at the slow corner with no margin, it split one or two marginal gates in every later round, and each such round left functional timing unrepaired. Since bce9603 the step judges a gate at the typical corner, where sign-off judges clock slew: a clock pin whose worst slew over the loaded corners exceeds the limit is read at the typical corner alone (``report_slews -scenes typical``; an unreadable line stops the session). ``ECO_GATE_SLEW`` is 55 ps there, 5 ps under sign-off's bar for the drift that later edits cause (up to 1.4 ps at the slow corner between L6's rounds). A round that splits gates now repairs functional timing in a second session on the split database (``roundN_func_repair``), which reads the clones' nets on their global routes, as the shift session already did. A check-only session of the changed step on L6's third routed round (its fourth round's input) at a limit of 40 ps read all local gates at the typical corner, 91 of them over 40 ps and every clock pin at 53.1 ps at most, so at 55 ps none of the splits of L6's rounds 2 to 4 would have been made.
 
 Files of the revision
 ---------------------
@@ -363,3 +365,5 @@ Run L6 is ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L6`` in a clean clone of
      - -
 
 A round that splits a gate repairs no functional timing, so setup was never repaired; the fourth round split again, and the fifth, check-only round could only have failed the stage on setup. The run was stopped at 14:12. Two causes show in these rounds. First, the gates split in rounds 3 and 4 had not been over the limit in round 1: the neighbouring edits (the clones on the same feed nets, hold buffers) moved them from under 60 ps to 60.1 and 60.2 ps at SS, where sign-off's bar is 60 ps at TT, which the slow corner reads 1.11 to 1.42 times higher. A limit judged at the slow corner with no margin for such drift splits one marginal gate a round. Second, the shift mode's hold repair on the scan inputs of port 2's holding entries was undone by the next round's splits (704 endpoints again in round 2 after 708 buffers in round 1), since the shift session of a splitting round reads the clones' clock nets unrouted.
+
+Run L7 continues L6 in the same clone and build folder at bce9603, which changes only the ECO stage's scripts (``flow/eco.tcl``, ``flow/eco_repair.tcl``) and ``ECO_GATE_SLEW`` in ``flow/lp.mk``: make kept every stage up to the slew stage from L6 (c38304f, 12 threads; ``5_2_slew.odb`` sha256 9e6c22a6...) and ran ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L7`` from the ECO stage, starting at 14:34. No input of a stage before the ECO stage differs between the two commits, so its stages up to the slew stage are those that a clean checkout of bce9603 would build at 12 threads; that has not been shown by such a run.

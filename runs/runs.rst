@@ -358,3 +358,14 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - -
      - -
      - low_power.rst
+   * - L7
+     - L6's clone and build folder brought to bce9603 (the ECO stage judges local gates at TT against 55 ps, and repairs timing after a split); ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L7`` from the ECO stage
+     - ECO stage, started at 14:34
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - low_power.rst

@@ -8,7 +8,7 @@ The picture is the routed layout of run F6, the database of both releases, with 
 
 ## Status
 
-Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is open and not signed off. Its run L5 (commits db794c8 to 917296b; views in `handoff/lp/` from 917296b) reached a full sign-off run that passed 29 of its 30 checks, the power goal among them (29.265 mW for the logic and its clocks against 46.760 mW in release 1.0, goal at most 37.408 mW), `frozen`, `rebuilt`, and setup and hold in all three modes at SS, TT and FF, with every own check passing. It failed one check, `clocks`: 176 of 14,938 register clock pins behind 16 local gates exceed the 60 ps clock slew limit at TT (worst 86.1 ps). Since then the ECO stage splits local gates over a clock slew limit (b36ac78); a trial of that step on L5's routed database left no register clock pin over the limit, but no run of the changed flow has reached sign-off: run L6 (c38304f) split gates in each of four ECO rounds, the last ones at 60.1 to 61.4 ps at SS, never repaired its functional setup (-11.9 ps) because a splitting round repairs none, and was stopped before its check-only round (runs/low_power.rst). Releases 1.0 and 1.1 stand as signed off.
+Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is open and not signed off. Its run L5 (commits db794c8 to 917296b; views in `handoff/lp/` from 917296b) reached a full sign-off run that passed 29 of its 30 checks, the power goal among them (29.265 mW for the logic and its clocks against 46.760 mW in release 1.0, goal at most 37.408 mW), `frozen`, `rebuilt`, and setup and hold in all three modes at SS, TT and FF, with every own check passing. It failed one check, `clocks`: 176 of 14,938 register clock pins behind 16 local gates exceed the 60 ps clock slew limit at TT (worst 86.1 ps). Since then the ECO stage splits local gates over a clock slew limit (b36ac78); a trial of that step on L5's routed database left no register clock pin over the limit, but no run of the changed flow has reached sign-off: run L6 (c38304f) split gates in each of four ECO rounds, the last ones at 60.1 to 61.4 ps at SS, never repaired its functional setup (-11.9 ps) because a splitting round repairs none, and was stopped before its check-only round. Since bce9603 the ECO stage judges local gates at TT against 55 ps, where L6's later splits read at most 53.1 ps, and repairs timing in a second session after a split; run L7 continues L6 from its ECO stage with that change (runs/low_power.rst). Releases 1.0 and 1.1 stand as signed off.
 
 Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. The capture ECO (`make capture-eco`) judged capture, `func` and `shift` at SS, TT and FF on 1.0's routed database and found every mode met before any repair, so it added and resized no cell (runs/capture.rst): 1.0's hold repair in `shift` had already mended every short path of capture, which runs on the same clock network. Both releases were signed off at commit 49f5c74 in one clone:
 
