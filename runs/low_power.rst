@@ -366,4 +366,28 @@ Run L6 is ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L6`` in a clean clone of
 
 A round that splits a gate repairs no functional timing, so setup was never repaired; the fourth round split again, and the fifth, check-only round could only have failed the stage on setup. The run was stopped at 14:12. Two causes show in these rounds. First, the gates split in rounds 3 and 4 had not been over the limit in round 1: the neighbouring edits (the clones on the same feed nets, hold buffers) moved them from under 60 ps to 60.1 and 60.2 ps at SS, where sign-off's bar is 60 ps at TT, which the slow corner reads 1.11 to 1.42 times higher. A limit judged at the slow corner with no margin for such drift splits one marginal gate a round. Second, the shift mode's hold repair on the scan inputs of port 2's holding entries was undone by the next round's splits (704 endpoints again in round 2 after 708 buffers in round 1), since the shift session of a splitting round reads the clones' clock nets unrouted.
 
-Run L7 continues L6 in the same clone and build folder at bce9603, which changes only the ECO stage's scripts (``flow/eco.tcl``, ``flow/eco_repair.tcl``) and ``ECO_GATE_SLEW`` in ``flow/lp.mk``: make kept every stage up to the slew stage from L6 (c38304f, 12 threads; ``5_2_slew.odb`` sha256 9e6c22a6...) and ran ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L7`` from the ECO stage, starting at 14:34. No input of a stage before the ECO stage differs between the two commits, so its stages up to the slew stage are those that a clean checkout of bce9603 would build at 12 threads; that has not been shown by such a run.
+Run L7 continues L6 in the same clone and build folder at bce9603, which changes only the ECO stage's scripts (``flow/eco.tcl``, ``flow/eco_repair.tcl``) and ``ECO_GATE_SLEW`` in ``flow/lp.mk``: make kept every stage up to the slew stage from L6 (c38304f, 12 threads; ``5_2_slew.odb`` sha256 9e6c22a6...) and ran ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L7`` from the ECO stage, starting at 14:34. Its rounds, from ``build/lp/eco.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - ``func`` before repair (setup, hold, ps)
+     - Local gates split (worst clock pin at TT)
+     - ``func`` after the split (setup, hold, ps; cells added, resized)
+     - ``shift`` before repair (hold, ps; hold buffers)
+     - Route
+   * - 1
+     - -12.96, -3.66
+     - 28 (86.0 ps)
+     - -10.96, -23.60; 619, 11
+     - -12.17; 120
+     - 0 violations, 1,682 s, no ``DRT-1231``
+   * - 2
+     - -3.04, -16.14
+     - 1 (55.4 ps, ``_119441_``)
+     - -2.98, -16.14; 331, 15
+     - -19.56; 79
+     - started at 15:41
+
+Setup, which L6 never repaired, came from -12.96 to -3.04 ps in one round. Hold stays the larger repair: each routed round reads new misses of 16 to 24 ps in ``func`` and 12 to 20 ps in ``shift`` after the previous round's repair, on scan inputs of port 2's holding entries as in L6, so the estimate that a repair round uses for the clones' clock nets and the new buffers' wires differs from their routes by about that much; the cause was not studied further. A gate that no round before had judged over the limit, ``_119441_``, reached 55.4 ps at TT in round 2, so neighbouring edits move the gates' slew at TT too, by at least 0.4 ps a round here. No input of a stage before the ECO stage differs between the two commits, so its stages up to the slew stage are those that a clean checkout of bce9603 would build at 12 threads; that has not been shown by such a run.
