@@ -388,6 +388,12 @@ Run L7 continues L6 in the same clone and build folder at bce9603, which changes
      - 1 (55.4 ps, ``_119441_``)
      - -2.98, -16.14; 331, 15
      - -19.56; 79
-     - started at 15:41
+     - 0 violations, 1,441 s, no ``DRT-1231``
+   * - 3
+     - -6.11, -13.81 (98 cells added, 1 resized)
+     - 0 (55.0 ps at most)
+     - -
+     - -8.79; 17
+     - routing when the session ended at 16:25; the session's end stops the run
 
-Setup, which L6 never repaired, came from -12.96 to -3.04 ps in one round. Hold stays the larger repair: each routed round reads new misses of 16 to 24 ps in ``func`` and 12 to 20 ps in ``shift`` after the previous round's repair, on scan inputs of port 2's holding entries as in L6, so the estimate that a repair round uses for the clones' clock nets and the new buffers' wires differs from their routes by about that much; the cause was not studied further. A gate that no round before had judged over the limit, ``_119441_``, reached 55.4 ps at TT in round 2, so neighbouring edits move the gates' slew at TT too, by at least 0.4 ps a round here. No input of a stage before the ECO stage differs between the two commits, so its stages up to the slew stage are those that a clean checkout of bce9603 would build at 12 threads; that has not been shown by such a run.
+Setup, which L6 never repaired, came from -12.96 to -3.04 ps in one round, but round 2's repair and routing left -6.11 ps: the setup repair after routing does not hold either. Hold stays the larger repair: each routed round reads new misses of 16 to 24 ps in ``func`` and 12 to 20 ps in ``shift`` after the previous round's repair, on scan inputs of port 2's holding entries as in L6, so the estimate that a repair round uses for the clones' clock nets and the new buffers' wires differs from their routes by about that much; the cause was not studied further. A gate that no round before had judged over the limit, ``_119441_``, reached 55.4 ps at TT in round 2, so neighbouring edits move the gates' slew at TT too, by at least 0.4 ps a round here. No input of a stage before the ECO stage differs between the two commits, so its stages up to the slew stage are those that a clean checkout of bce9603 would build at 12 threads; that has not been shown by such a run.

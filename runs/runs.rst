@@ -360,7 +360,7 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - low_power.rst
    * - L7
      - L6's clone and build folder brought to bce9603 (the ECO stage judges local gates at TT against 55 ps, and repairs timing after a split); ``make handoff-lp FLOW_THREADS=12 HANDOFF_RUN=L7`` from the ECO stage
-     - ECO stage, started at 14:34: round 1 split 28 local gates (up to 86.0 ps at TT) and repaired setup from -12.96 to -3.04 ps; round 2 split 1 (55.4 ps) and was routing at 15:41
+     - ECO stage, started at 14:34: round 1 split 28 local gates (up to 86.0 ps at TT) and repaired setup from -12.96 to -3.04 ps; round 2 split 1 (55.4 ps), routed with 0 violations; round 3 split none and read setup -6.11 ps, hold -13.81 ps (``func``) and -8.79 ps (``shift``) before its repair, and was routing when the session's end stopped the run
      - -
      - -
      - -

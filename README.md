@@ -118,7 +118,7 @@ Changes after the freeze:
 
 tb/pending holds the open items of the sign-off command, one list for all releases. Still open:
 
-- Release 2.0 is not signed off (above). Run L5's sign-off failed only the clock slew limit at TT (86.1 ps, at most 60, on 176 flops' clock pins behind 16 local gates). The clock stage gives a gate with up to 44 flops no tree below it, and neither the clock stage nor the ECO stage looks at clock slew at TT; the ECO stage now splits such gates (Release 2.0, above), but no run of it has reached sign-off. Run L6 at c38304f showed that a limit judged at SS split marginal gates in every round and left setup unrepaired; run L7, with the gates judged at TT and a repair after each split, repaired setup to -3.04 ps in its first round and was in its second round's routing when this was written (runs/low_power.rst). Hold keeps reappearing after each routed round (16 to 24 ps in `func`), a cause not yet found.
+- Release 2.0 is not signed off (above). Run L5's sign-off failed only the clock slew limit at TT (86.1 ps, at most 60, on 176 flops' clock pins behind 16 local gates). The clock stage gives a gate with up to 44 flops no tree below it, and neither the clock stage nor the ECO stage looks at clock slew at TT; the ECO stage now splits such gates (Release 2.0, above), but no run of it has reached sign-off. Run L6 at c38304f showed that a limit judged at SS split marginal gates in every round and left setup unrepaired; run L7, with the gates judged at TT and a repair after each split, split no gate in its third round, but each routed round still read new misses before repair (round 3: setup -6.11 ps, hold -13.81 ps), whose cause was not found, and the session's end stopped it in its third round's routing (runs/low_power.rst).
 - The feed trees that drive the local gates' clock pins reach 130.8 ps of slew at TT (one BUFx24 with 14 gates), by a script run on L5's final database and sign-off's TT extraction, and 158.1 ps after the trial's gate split, which hangs the clones on the same feeds. Sign-off's clock slew bar (60 ps at TT in ASAP7) is defined for registers' clock pins, so nothing binds these; slow edges at the gates' clock pins add delay and spread at every corner, and the feeds were left as they are.
 - Run L5 is not one make command on one commit: its stages up to the detailed route ran at 8 threads in a clean clone of db794c8, the slew stage (added at fe4b928 and a94302c) and every later stage at 12 threads, and the sign-off at 917296b after the views were committed. None of those later commits changed an input of an earlier stage, but the routing stages' results depend on the thread count, so a clean checkout of one commit at one thread count has not yet been shown to give L5's database. Such a run takes about seven hours here, with release 1.0's final database built beside it. Run L6, `make handoff-lp` in a clean clone of c38304f at 12 threads, ran from synthesis to the ECO stage, and L7 took its database from the slew stage into the changed ECO stage at bce9603, which changes no earlier stage's input; the next such run (about seven hours, and four with L6's slew-stage database in place) is to be one commit from synthesis to sign-off. Run B3 rebuilt release 1.0's final database at b36ac78, with the gate split in the shared ECO scripts, byte for byte as B1 and B2 did.
 - The views in `handoff/lp/` are L5's. The `[[rebuilt]]` entries compare a run's built views with them, so the views of the run that is to pass are committed from its final database before its sign-off run, as L5's were.
