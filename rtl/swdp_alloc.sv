@@ -89,36 +89,44 @@ module swdp_alloc (
   endfunction
 
   // INPUT 0 SHARING
-  // Ingress 0 and the configuration unit take turns; the turn also passes
-  // when neither wins, so a blocked request never starves the other.
-  logic             cfg_first_q;
-  logic             pick_cfg;
-  logic [3:0]       rq_valid;
-  logic [3:0][2:0]  rq_dest;
-  logic [3:0][1:0]  rq_class;
-  logic [3:0][8:0]  rq_credits;
-  logic [3:0]       rq_single;
-  logic [3:0]       rq_cut;
-  logic [3:0]       rq_source_on;
+  // Ingress 0 and the configuration unit take turns at crossbar input 0. Only a
+  // requester that can be granted in this cycle is chosen, and the turn passes
+  // on grants alone, so a request that cannot be granted never hides the other.
+  localparam int ASKERS = 5;                          // ingress 0 to 3, then the configuration unit
 
-  assign pick_cfg = cfg_req_valid & (cfg_first_q | ~req_valid[0]);
+  logic                    cfg_first_q;
+  logic                    pick_cfg;
+  logic                    port0_can;
+  logic                    cfg_can;
+  logic [ASKERS-1:0]       ask_valid;
+  logic [ASKERS-1:0][2:0]  ask_dest;
+  logic [ASKERS-1:0][1:0]  ask_class;
+  logic [ASKERS-1:0][8:0]  ask_credits;
+  logic [ASKERS-1:0]       ask_cut;
+  logic [ASKERS-1:0]       ask_source_on;
+  logic [3:0][2:0]         rq_dest;
+  logic [3:0][1:0]         rq_class;
+  logic [3:0][8:0]         rq_credits;
+  logic [3:0]              rq_single;
 
+  assign ask_valid = {cfg_req_valid, req_valid};
+  assign ask_dest = {{1'b0, cfg_req_dest}, req_dest};
+  assign ask_class = {cfg_req_class, req_class};
+  assign ask_credits = {cfg_req_data_credits, req_data_credits};
+  assign ask_cut = {1'b0, req_cut_through};
+  assign ask_source_on = {1'b1, en_port_dup};
+
+  // fields of the request that holds each input
   always_comb begin
-    rq_valid = req_valid;
     rq_dest = req_dest;
     rq_class = req_class;
     rq_credits = req_data_credits;
     rq_single = req_single;
-    rq_cut = req_cut_through;
-    rq_source_on = en_port_dup;
     if (pick_cfg) begin
-      rq_valid[0] = 1'b1;
       rq_dest[0] = {1'b0, cfg_req_dest};
       rq_class[0] = cfg_req_class;
       rq_credits[0] = cfg_req_data_credits;
       rq_single[0] = cfg_req_single;
-      rq_cut[0] = 1'b0;
-      rq_source_on[0] = 1'b1;
     end
   end
 
@@ -163,7 +171,7 @@ module swdp_alloc (
   // range test on the available credits: need <= avail <= 2^15 + need for
   // data, and 1 <= avail <= 2049 for headers. The ranges are kept as flags,
   // so only a 9-bit compare is left in the grant cycle.
-  logic [3:0][3:0] credit_ok;
+  logic [3:0][ASKERS-1:0] credit_ok;
 
   always_comb begin
     logic [8:0] data_bits;
@@ -173,8 +181,8 @@ module swdp_alloc (
     logic       mid;
     logic       high;
     for (int d = 0; d < 4; d++) begin
-      for (int i = 0; i < 4; i++) begin
-        case (rq_class[i])
+      for (int i = 0; i < ASKERS; i++) begin
+        case (ask_class[i])
           2'd1: begin
             data_bits = avail_data_q[d][1][8:0];
             hdr_pass = infinite_hdr_q[d][1] | hdr_ok_q[d][1];
@@ -202,8 +210,8 @@ module swdp_alloc (
         endcase
         credit_ok[d][i] = hdr_pass
                         & (data_infinite | mid
-                           | (low & (data_bits >= rq_credits[i]))
-                           | (high & (data_bits <= rq_credits[i])));
+                           | (low & (data_bits >= ask_credits[i]))
+                           | (high & (data_bits <= ask_credits[i])));
       end
     end
   end
@@ -212,37 +220,58 @@ module swdp_alloc (
   // A grant needs the input and the egress free. Their busy flags clear at the
   // edge that ends the last read, so the next TLP's first read follows in the
   // next cycle without a gap.
-  logic [3:0][3:0] eligible;
-  logic [3:0][3:0] winner;
-  logic [3:0]      sink_eligible;
-  logic [3:0]      sink_winner;
-  logic [3:0]      grant_any;
-  logic [3:0]      sink_class_ok;
+  logic [3:0][ASKERS-1:0] can_win;
+  logic [ASKERS-1:0]      sink_can_win;
+  logic [3:0][3:0]        eligible;
+  logic [3:0][3:0]        winner;
+  logic [3:0]             sink_eligible;
+  logic [3:0]             sink_winner;
+  logic [3:0]             grant_any;
+  logic [ASKERS-1:0]      sink_class_ok;
+  logic [ASKERS-1:0]      ask_input_free;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      case (rq_class[i])
+    for (int i = 0; i < ASKERS; i++) begin
+      case (ask_class[i])
         2'd0: sink_class_ok[i] = cfg_accept[0];
         2'd1: sink_class_ok[i] = cfg_accept[1];
         2'd2: sink_class_ok[i] = cfg_accept[2];
         default: sink_class_ok[i] = 1'b0;
       endcase
     end
+    ask_input_free = {~input_busy_q[0], ~input_busy_q};
   end
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
-      for (int i = 0; i < 4; i++) begin
-        eligible[d][i] = rq_valid[i] & (rq_dest[i] == 3'(d)) & ~input_busy_q[i] & rq_source_on[i] & en_xbar_dup
-                       & egress_accept[d] & credit_ok[d][i]
-                       & (rq_cut[i] ? egress_idle[d] : ~egress_busy_q[d]);
+      for (int i = 0; i < ASKERS; i++) begin
+        can_win[d][i] = ask_valid[i] & (ask_dest[i] == 3'(d)) & ask_input_free[i] & ask_source_on[i] & en_xbar_dup
+                      & egress_accept[d] & credit_ok[d][i]
+                      & (ask_cut[i] ? egress_idle[d] : ~egress_busy_q[d]);
       end
+    end
+    for (int i = 0; i < ASKERS; i++) begin
+      sink_can_win[i] = ask_valid[i] & (ask_dest[i] == 3'd4) & ask_input_free[i] & ask_source_on[i] & en_xbar_dup
+                      & ~sink_busy_q & sink_class_ok[i];
+    end
+    port0_can = sink_can_win[0];
+    cfg_can = sink_can_win[4];
+    for (int d = 0; d < 4; d++) begin
+      port0_can = port0_can | can_win[d][0];
+      cfg_can = cfg_can | can_win[d][4];
+    end
+  end
+
+  assign pick_cfg = cfg_can & (cfg_first_q | ~port0_can);
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      eligible[d] = can_win[d][3:0];
+      eligible[d][0] = pick_cfg ? can_win[d][4] : can_win[d][0];
       winner[d] = round_robin(eligible[d], round_robin_q[d]);
     end
-    for (int i = 0; i < 4; i++) begin
-      sink_eligible[i] = rq_valid[i] & (rq_dest[i] == 3'd4) & ~input_busy_q[i] & rq_source_on[i] & en_xbar_dup
-                       & ~sink_busy_q & sink_class_ok[i];
-    end
+    sink_eligible = sink_can_win[3:0];
+    sink_eligible[0] = pick_cfg ? sink_can_win[4] : sink_can_win[0];
     sink_winner = round_robin(sink_eligible, sink_round_robin_q);
     grant_any = sink_winner;
     for (int d = 0; d < 4; d++) begin
@@ -270,8 +299,6 @@ module swdp_alloc (
       end
       if (grant_any[0]) begin
         cfg_first_q <= ~pick_cfg;
-      end else if (req_valid[0] & cfg_req_valid) begin
-        cfg_first_q <= ~cfg_first_q;
       end
     end
   end
@@ -416,12 +443,19 @@ module swdp_alloc (
     end
   end
 
-  // The subtraction and range flags for each input are done before its grant
-  // is known, so the grant only selects the result.
+  // The subtraction and range flags for each requester are done before its
+  // grant is known, so the grant only selects the result.
   logic [3:0][CLASSES-1:0][15:0] data_next;
   logic [3:0][CLASSES-1:0][2:0]  zone_next;
   logic [3:0][CLASSES-1:0]       hdr_ok_next;
   logic [3:0][CLASSES-1:0][11:0] hdr_next;
+  logic [3:0][ASKERS-1:0]        won;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      won[d] = {winner[d][0] & pick_cfg, winner[d][3:1], winner[d][0] & ~pick_cfg};
+    end
+  end
 
   always_comb begin
     logic [15:0] base;
@@ -432,15 +466,15 @@ module swdp_alloc (
         data_taken[d][c] = '0;
         zone_next[d][c] = '0;
       end
-      for (int i = 0; i < 4; i++) begin
-        case (rq_class[i])
+      for (int i = 0; i < ASKERS; i++) begin
+        case (ask_class[i])
           2'd1: base = data_sum[d][1];
           2'd2: base = data_sum[d][2];
           default: base = data_sum[d][0];
         endcase
-        candidate = base - {7'd0, rq_credits[i]};
+        candidate = base - {7'd0, ask_credits[i]};
         for (int c = 0; c < CLASSES; c++) begin
-          if (winner[d][i] & (rq_class[i] == 2'(c))) begin
+          if (won[d][i] & (ask_class[i] == 2'(c))) begin
             taken[d][c] = 1'b1;
             data_taken[d][c] = data_taken[d][c] | candidate;
             zone_next[d][c] = zone_next[d][c] | data_zone(candidate);

@@ -95,6 +95,7 @@ module swdp_config #(
   logic [9:0] op_register_q;     // extended and plain register number
   logic [7:0] op_bus_q;
   logic [3:0] op_byte_enable_q;
+  logic       op_poisoned_q;
   logic [31:0] op_data_q;
 
   assign request_start = in_valid & in_start & (in_kind == KIND_CONFIG | in_kind == KIND_UNSUPPORTED);
@@ -118,6 +119,7 @@ module swdp_config #(
       op_register_q <= in_data[75:66];
       op_bus_q <= in_data[95:88];
       op_byte_enable_q <= in_data[35:32];
+      op_poisoned_q <= in_data[14];
     end
     if (request_payload) begin
       op_data_q <= in_data[31:0];
@@ -133,7 +135,8 @@ module swdp_config #(
   logic [1:0]       port;
   logic             port_selected;
 
-  assign served = op_config_q & op_device_zero_q & ~op_function_q[2] & op_length_one_q;
+  assign served = op_config_q & op_device_zero_q & ~op_function_q[2] & op_length_one_q
+                & ~(op_write_q & op_poisoned_q);
   assign register_write = operation_q & served & op_write_q;
   assign port = op_function_q[1:0];
   assign port_selected = port != 2'd0;
@@ -268,13 +271,50 @@ module swdp_config #(
   logic [7:0]  cpl_tag_q;
   logic        cpl_with_data_q;
   logic        cpl_unsupported_q;
+  logic        cpl_locked_q;
+  logic [11:0] cpl_byte_count_q;
+  logic [6:0]  cpl_lower_address_q;
   logic [1:0]  cpl_function_q;
   logic [31:0] cpl_data_q;
   logic [95:0] cpl_header;
   logic        cpl_done;
 
+  // Byte Count and Lower Address of a read or AtomicOp
+  logic [9:0]  request_length;
+  logic [3:0]  first_enable;
+  logic [3:0]  last_enable;
+  logic        memory_read;
+  logic        atomic;
+  logic [1:0]  first_skip;
+  logic [1:0]  last_skip;
+  logic [11:0] request_bytes;
+
+  assign request_length = in_data[9:0];
+  assign first_enable = in_data[35:32];
+  assign last_enable = request_length == 10'd1 ? first_enable : in_data[39:36];
+  assign memory_read = in_data[31:30] == 2'b00 & in_data[28:25] == 4'b0000;
+  assign atomic = in_data[30] & in_data[28:26] == 3'b011 & in_data[25:24] != 2'b11;
+  assign first_skip = {~first_enable[0] & ~first_enable[1], ~first_enable[0] & (first_enable[1] | ~first_enable[2])};
+  assign last_skip = {~last_enable[3] & ~last_enable[2], ~last_enable[3] & (last_enable[2] | ~last_enable[1])}
+                   & {2{last_enable != 4'd0}};
+
+  // A length of 0 means 1024 DW, and the 4096 bytes wrap to the field's 0.
+  always_comb begin
+    if (memory_read) begin
+      request_bytes = {request_length, 2'b00} - 12'(first_skip) - 12'(last_skip);
+    end else if (atomic) begin
+      request_bytes = in_data[25] ? {1'b0, request_length, 1'b0} : {request_length, 2'b00};
+    end else begin
+      request_bytes = 12'd4;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (request_start) begin
+      cpl_locked_q <= memory_read & in_data[24];
+      cpl_byte_count_q <= request_bytes;
+      cpl_lower_address_q <= memory_read ? {in_data[29] ? in_data[102:98] : in_data[70:66],
+                                            first_skip & {2{first_enable != 4'd0}}} : 7'd0;
       cpl_tag_fields_q <= in_data[23:18];
       cpl_attr_q <= in_data[13:12];
       cpl_requester_q <= in_data[63:48];
@@ -307,13 +347,13 @@ module swdp_config #(
 
   // The captured bus can only change with a configuration write, which needs
   // this holder free, so the live register is the right Completer bus.
-  assign cpl_header[31:0] = {1'b0, cpl_with_data_q, 1'b0, 5'b01010,
+  assign cpl_header[31:0] = {1'b0, cpl_with_data_q, 1'b0, 4'b0101, cpl_locked_q,
                              cpl_tag_fields_q, 2'b00,
                              2'b00, cpl_attr_q, 2'b00,
                              9'd0, cpl_with_data_q};
   assign cpl_header[63:32] = {captured_bus_q, 5'd0, 1'b0, cpl_function_q,
-                              2'b00, cpl_unsupported_q, 1'b0, 12'd4};
-  assign cpl_header[95:64] = {cpl_requester_q, cpl_tag_q, 8'h00};
+                              2'b00, cpl_unsupported_q, 1'b0, cpl_byte_count_q};
+  assign cpl_header[95:64] = {cpl_requester_q, cpl_tag_q, 1'b0, cpl_lower_address_q};
 
   // POSTED HOLDER
   logic         broadcast_start;
