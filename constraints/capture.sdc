@@ -43,8 +43,8 @@ foreach p {0 1 2 3} {
 }
 
 # RESETS
-# The tester holds every reset input high through a pattern's load and capture, and changes one only
-# with scan_clk stopped. The zero input delay makes the first stages timed endpoints, and the bound
+# Each reset input is a static input of the pattern, high or low, set with scan_clk stopped before
+# scan_en falls and held until after the last capture edge. The zero input delay makes the first stages timed endpoints, and the bound
 # below replaces their setup check, as in the other modes.
 set resets [get_ports {rst_core_n rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n}]
 set_input_delay 0 -clock scan_clk $resets

@@ -9,8 +9,8 @@ UTILIZATION = 0.52
 ASPECT = 1.4                # die width over height
 MARGIN = 1.08               # core to die edge, four rows
 KEEPOUT = 14.0
-KEEPOUT_X = 0.40            # centre, fraction of core width from the west edge
-KEEPOUT_Y = 0.35            # centre, fraction of core height from the south edge
+KEEPOUT_X = 0.40            # centre, fraction of die width from the west edge
+KEEPOUT_Y = 0.35            # centre, fraction of die height from the south edge
 
 # GRID
 SITE = 0.054
@@ -100,8 +100,8 @@ def main():
     utilization = (cell_area + scan_area + sram_area) / (core_width * core_height)
 
     # KEEP-OUT
-    centre_x = core[0] + KEEPOUT_X * core_width
-    centre_y = core[1] + KEEPOUT_Y * core_height
+    centre_x = KEEPOUT_X * die_width
+    centre_y = KEEPOUT_Y * die_height
     keepout = (centre_x - KEEPOUT / 2, centre_y - KEEPOUT / 2, centre_x + KEEPOUT / 2, centre_y + KEEPOUT / 2)
     keepout = tuple(round(value, 3) for value in keepout)
 

@@ -113,7 +113,8 @@ check-floorplan: $(CHECK_ODB)
 	$(CHECK_TCL) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || { grep "^FAIL\|ERROR\|Error" $(BUILD)/check_floorplan.log; exit 1; }
 	@grep "^PASS\|^FAIL\|^INFO" $(BUILD)/check_floorplan.log
 
-# The check must fail on a copy of the placed design with one SRAM turned and one pin moved.
+# The check must fail on a copy of the placed design with one SRAM turned, one pin moved and the
+# keep-out centred on the core.
 check-floorplan-bad: $(CHECK_ODB)
 	@if env FLOORPLAN_CASE=tests/cases/floorplan_turned_sram.tcl $(CHECK_TCL) scripts/check_floorplan.tcl \
 		> $(BUILD)/check_floorplan_bad.log 2>&1; then \
@@ -121,7 +122,9 @@ check-floorplan-bad: $(CHECK_ODB)
 	@grep "^FAIL" $(BUILD)/check_floorplan_bad.log
 	@grep -q "^FAIL orientation" $(BUILD)/check_floorplan_bad.log
 	@grep -q "^FAIL pin side" $(BUILD)/check_floorplan_bad.log
-	@echo "PASS check_floorplan fails on a turned SRAM and a moved pin, as it must"
+	@grep -q "^FAIL keepout hard placement blockage" $(BUILD)/check_floorplan_bad.log
+	@grep -q "^FAIL keepout routing blockage" $(BUILD)/check_floorplan_bad.log
+	@echo "PASS check_floorplan fails on a turned SRAM, a moved pin and a keep-out centred on the core, as it must"
 
 EARLY_CONFIG ?= signoff/gwadar_swdp.toml
 early: $(CHECK_ODB)
@@ -235,7 +238,7 @@ eco-bad: $(FLOW_RESULTS)/5_2_route.odb $(ECO_TCL)
 	@if $(ECO_ENV) ECO_OUTPUT=$(BUILD)/eco_bad/5_route.odb ECO_WORK=$(BUILD)/eco_bad ECO_REPORTS=$(BUILD)/eco_bad \
 		ECO_ROUNDS=0 tclsh flow/eco.tcl > $(BUILD)/eco_bad.log 2>&1; then \
 		echo "the ECO stage passed a database that misses hold"; exit 1; fi
-	@grep -q "^FAIL ECO: timing not met after 0 rounds" $(BUILD)/eco_bad.log
+	@grep -q "^FAIL ECO: timing or the local gates' clock slew not met after 0 rounds" $(BUILD)/eco_bad.log
 	@grep "^ECO round\|^FAIL" $(BUILD)/eco_bad.log
 	@echo "PASS the ECO stage fails on the routed database before its ECO, as it must"
 

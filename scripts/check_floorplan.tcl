@@ -74,8 +74,8 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 check [expr {abs($aspect - $target_aspect) < 0.01}] outline "die [um [$die dx]] x [um [$die dy]] um, [format %.3f $aspect]:1"
 
 # KEEP-OUT
-set centre_x [expr {[$core xMin] + [lindex $keepout_centre 0] * [$core dx]}]
-set centre_y [expr {[$core yMin] + [lindex $keepout_centre 1] * [$core dy]}]
+set centre_x [expr {[$die xMin] + [lindex $keepout_centre 0] * [$die dx]}]
+set centre_y [expr {[$die yMin] + [lindex $keepout_centre 1] * [$die dy]}]
 set size [expr {$keepout_size * $dbu}]
 proc is_keepout {box} {
   upvar centre_x centre_x centre_y centre_y size size
