@@ -143,7 +143,7 @@ Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output as lo
 Streams
 -------
 
-Both streams use valid and ready. A beat is transferred at a rising clock edge at which ``valid`` and ``ready`` are both high. ``valid`` and the beat must be held until the transfer. ``ready`` may be high or low without ``valid``, and the block's ``rxP_ready`` is a register output. On the transmit side ``txP_valid`` may fall between the beats of one TLP, because a cut-through TLP can wait for its own beats to arrive. The link layer must accept such gaps.
+Both streams use valid and ready. A beat is transferred at a rising clock edge at which ``valid`` and ``ready`` are both high. ``valid`` and the beat must be held until the transfer. ``ready`` may be high or low without ``valid``, and the block's ``rxP_ready`` is a register output. An idle port out of reset holds ``rxP_ready`` high. On the transmit side ``txP_valid`` may fall between the beats of one TLP, because a cut-through TLP can wait for its own beats to arrive. The link layer must accept such gaps.
 
 ``start`` marks the first beat of a TLP, ``end`` its last beat, and a one-beat TLP has both. ``abort`` is only read together with ``end``. On the receive side a beat outside a TLP without ``start`` is dropped, and ``start`` inside a TLP is ignored, so that beat counts as a payload beat.
 
@@ -152,7 +152,7 @@ Beat format
 
 A TLP occupies whole 128-bit beats. The first beat holds the whole header, DW0 in bits 31:0, DW1 in 63:32, DW2 in 95:64 and DW3 in 127:96. Within a header DW the bits are numbered as in the PCIe figures, with byte 0 in bits 31:24. So Fmt is DW0[31:29], Type is DW0[28:24], TD is DW0[15], EP is DW0[14] and Length is DW0[9:0].
 
-The payload starts on the second beat. Payload DW k is in beat 1 + k/4, bits 32(k mod 4)+31 to 32(k mod 4). Its bytes are in little-endian order, so the byte that First DW BE bit j enables is in bits 8j+7 to 8j. The ECRC digest, when TD is set, is the DW after the payload, or DW3 of the first beat for a 3-DW header without data.
+The payload starts on the second beat. Payload DW k is in beat 1 + k/4, bits 32(k mod 4)+31 to 32(k mod 4). Its bytes are in little-endian order, so the byte that First DW BE bit j enables is in bits 8j+7 to 8j. The ECRC digest, when TD is set, is the DW after the payload, or DW3 of the first beat for a 3-DW header without data. On the transmit stream, DWs that carry no TLP byte are free (DW3 of the first beat under a 3-DW header when it holds no digest, and the DWs after the TLP's last DW).
 
 The extent of a TLP is its number of beats:
 
@@ -168,7 +168,7 @@ The extent of a TLP is its number of beats:
    * - without data, 4-DW header
      - 1 + TD
 
-The configuration space advertises a Max_Payload_Size of 256 bytes, so legal TLPs take at most 18 beats. A TLP is malformed when its extent exceeds 32 beats, or when its ``end`` does not fall on its last beat. A malformed TLP is ended as aborted at min(extent, 32) beats. When ``end`` comes early, the missing beats are filled with whatever the buffer holds. When ``end`` comes late, the beats after the extent are dropped. A non-posted TLP whose extent exceeds 4 beats is also malformed. A TLP that its header already shows to be malformed (extent over 32 beats, or a non-posted TLP over 4 beats) never asks for an egress, so it is dropped once its last beat is in, and never sent nullified.
+The configuration space advertises a Max_Payload_Size of 256 bytes, so legal TLPs take at most 18 beats. A TLP is malformed when its extent exceeds 32 beats, or when its ``end`` does not fall on its last beat. A malformed TLP is ended as aborted at min(extent, 32) beats. When ``end`` comes early, the missing beats are filled with whatever the buffer holds, one a receive cycle, and the beats behind wait for it. When ``end`` comes late, the beats after the extent are dropped. A non-posted TLP whose extent exceeds 4 beats is also malformed. An AtomicOp with a Length that PCIe does not allow but an extent of at most 4 beats (a FetchAdd of 12 DW, for example) is not malformed, and the data after DW0 of such a TLP's fourth beat is free. A TLP that its header already shows to be malformed (extent over 32 beats, or a non-posted TLP over 4 beats) never asks for an egress, so it is dropped once its last beat is in, and never sent nullified.
 
 TLP classes
 ~~~~~~~~~~~
@@ -229,7 +229,7 @@ The address of a 3-DW memory request is DW2[31:2]. For a 4-DW one it is {DW2, DW
 
 A Type 1 request is turned into Type 0 by clearing DW0 bit 24, which ECRC does not cover, so the digest stays valid.
 
-Every unroutable TLP is dropped and counted in its port's unroutable counter, once its last beat is in. An unroutable non-posted request of a listed encoding is answered with an Unsupported Request completion from the configuration unit, sent back on the port the request came from. An unroutable TLP that ends aborted or malformed is dropped without a count or a completion. I/O requests, local messages and INTx are not supported, because a PCIe switch of this kind carries no legacy I/O or interrupt routing and the link layer handles local messages. Locked requests are not supported either.
+Every unroutable TLP is dropped and counted in its port's unroutable counter once its last beat is in, or, for a non-posted request, when the configuration unit takes it. An unroutable non-posted request of a listed encoding is answered with an Unsupported Request completion from the configuration unit, sent back on the port the request came from. An unroutable TLP that ends aborted or malformed is dropped without a count or a completion. I/O requests, local messages and INTx are not supported, because a PCIe switch of this kind carries no legacy I/O or interrupt routing and the link layer handles local messages. Locked requests are not supported either.
 
 A TLP that the link layer aborted, and every malformed TLP, is never counted. When it was granted before its last beat arrived (cut-through), it is sent with ``txP_abort`` and ``txP_end`` on its last beat, and the link layer must nullify it. Otherwise it is dropped. Poisoned TLPs (EP set) pass unchanged.
 
@@ -242,7 +242,7 @@ A TLP cuts through when, at its first request, it is not yet complete, its egres
 
 Each egress grants round robin over the four ingress ports. After a grant to port i, port i+1 has the first priority at that egress. When two ports ask for one egress in one cycle, the one nearer after the last granted port wins, and the other is granted later, on the same terms. A TLP that asked as cut-through and lost falls back to store and forward.
 
-The configuration unit's TLPs enter the crossbar beside port 0. Port 0 and the configuration unit take turns when both ask in one cycle. A TLP from port 0 that follows a broadcast message waits until the configuration unit has sent every copy, so nothing passes the message.
+The configuration unit's TLPs enter the crossbar beside port 0. Port 0 and the configuration unit take turns when both could be granted in one cycle, and a request that cannot be granted does not hold up the other. A TLP from port 0 that follows a broadcast message waits until the configuration unit has sent every copy, so nothing passes the message.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -301,9 +301,11 @@ Both resets are asynchronous inputs, synchronized inside. In the table, "sampled
    * - ``rst_core_n`` low
      - Resets the whole block, every receive side included. It must be held for at least 8 cycles of every clock, with every clock running. ``txP_valid`` falls and stays low, ``rxP_ready`` falls and stays low, credits are zero until the next InitFC. A TLP on a transmit stream is cut off without ``txP_end``, and the link layer must drop it. TLPs inside the block are lost.
    * - ``rst_rxP_n`` low
-     - Flushes port P's receive side alone. ``rxP_ready`` falls. The beat already taken is still written to the buffer. A TLP that was only partly received is ended as aborted at its extent. Every TLP already received is still forwarded, and non-posted releases are neither lost nor repeated (those due during the reset come after it). ``rx_clkP`` must run through the reset so that the flush can finish. It must be held for at least 8 ``rx_clkP`` cycles.
+     - Flushes port P's receive side alone. ``rxP_ready`` falls. The link layer starts no TLP while ``rst_rxP_n`` is low. The beat already taken is still written to the buffer. A TLP that was only partly received is ended as aborted at its extent. It also ends the dropping of beats after a late end, so the next beat with ``start`` begins a TLP. Every TLP already received is still forwarded, and non-posted releases are neither lost nor repeated (those due during the reset come after it). It must be held for at least 8 ``rx_clkP`` cycles.
 
-``rxP_ready`` and ``txP_valid`` are low from the third edge of their clock after the reset input falls until at least the third edge after it rises. ``txP_start``, ``txP_end`` and ``txP_abort`` are low from the same edge until the first beat is offered. No beat is taken while the logic behind a port is in reset. A beat offered in the first cycle after a reset ends simply waits for ``rxP_ready``.
+``rxP_ready`` and ``txP_valid`` are low from the third edge of their clock after the reset input falls until at least the third edge after it rises. ``txP_start``, ``txP_end`` and ``txP_abort`` are low from the fourth edge after the reset input falls until the first beat is offered. No beat is taken while the logic behind a port is in reset. A beat offered in the first cycle after a reset ends simply waits for ``rxP_ready``.
+
+``rx_clkP`` may stop while port P's receive stream is idle. It must run through ``rst_rxP_n`` and ``rst_core_n``, so that the reset and the flush can finish.
 
 Outcomes where requests meet
 ----------------------------
@@ -320,7 +322,7 @@ Outcomes where requests meet
    * - Configuration write to a routing register while TLPs are routed by it
      - A TLP decoded after the write has taken effect uses the new value. The write takes effect before its completion is queued. TLPs of other ports decoded in between may use either value, and each TLP is routed by one value only. Software must wait for the completion before it relies on the new value.
    * - A configuration unit TLP and a port 0 TLP at crossbar input 0
-     - They take turns; a whole TLP is sent before the other starts.
+     - They take turns when both could be granted in one cycle. A request that cannot be granted does not hold up the other. A whole TLP is sent before the other starts.
    * - ``rst_rxP_n`` while a cut-through TLP from port P is being sent
      - The TLP is completed at its extent and sent with ``txP_abort`` on its last beat; its credits return to the pool.
    * - ``rst_core_n`` mid-TLP
@@ -389,12 +391,12 @@ The configuration unit answers Type 0 configuration requests that arrive on port
      - RO
      - Unroutable TLPs of port 2 and port 3
 
-The core reset leaves every window and bus range empty: bases and the secondary bus reset to all ones, limits and the subordinate bus to zero. The counters reset to zero. ``VENDOR_ID`` and ``DEVICE_ID`` are parameters of ``swdp_config``, 16'h0000 by default. The top does not pass them on, so the hardened block answers 16'h0000 for both, and other values need a new synthesis. The block takes its bus number from the Bus field of every Type 0 configuration write that the configuration unit takes, before it makes the write's completion (captured bus number, reset to zero). Writes are applied whether or not the request is poisoned.
+The core reset leaves every window and bus range empty: bases and the secondary bus reset to all ones, limits and the subordinate bus to zero. The counters reset to zero. ``VENDOR_ID`` and ``DEVICE_ID`` are parameters of ``swdp_config``, 16'h0000 by default. The top does not pass them on, so the hardened block answers 16'h0000 for both, and other values need a new synthesis. The block takes its bus number from the Bus field of every Type 0 configuration write that the configuration unit takes, before it makes the write's completion (captured bus number, reset to zero). A write with EP set is not applied (its bus number is still captured) and is answered with an Unsupported Request completion.
 
 Completions
 ~~~~~~~~~~~
 
-The configuration unit makes three kinds of completion, each with a 3-DW header and the Requester ID, Tag (with T9 and T8), TC and Attr (all three bits) of the request. LN, TH, TD, EP and AT are zero. The Completer ID is {captured bus number, device 0, function}, where the function is the one addressed or, for an Unsupported Request, the port that received the request.
+The configuration unit makes the completions below, each with a 3-DW header and the Requester ID, Tag (with T9 and T8), TC and Attr (all three bits) of the request. LN, TH, TD, EP and AT are zero. The Completer ID is {captured bus number, device 0, function}, where the function is the one addressed or, for an Unsupported Request, the port that received the request.
 
 .. list-table::
    :header-rows: 1
@@ -411,17 +413,29 @@ The configuration unit makes three kinds of completion, each with a 3-DW header 
      - Cpl (Fmt 000, Type 01010)
      - 000
      - 0, 4
-   * - Any unroutable non-posted request, or a configuration request that the block does not serve
+   * - An unroutable MRd
      - Cpl (Fmt 000, Type 01010)
      - 001 (Unsupported Request)
+     - 0, byte count of the read
+   * - An unroutable MRdLk
+     - CplLk (Fmt 000, Type 01011)
+     - 001
+     - 0, byte count of the read
+   * - An unroutable AtomicOp
+     - Cpl (Fmt 000, Type 01010)
+     - 001
+     - 0, Length x 4 for FetchAdd and Swap, Length x 2 for CAS
+   * - Any other unroutable non-posted request, a configuration request that the block does not serve, or a poisoned configuration write
+     - Cpl (Fmt 000, Type 01010)
+     - 001
      - 0, 4
 
-Lower Address is zero. A completion is sent on the port that the request came from and takes Cpl credits there. A completion does not wait for any posted message of the configuration unit, and a posted message does not wait for a completion.
+The byte count of a read is 4 bytes for each DW of its Length (Length 0 meaning 1024), less the bytes that First DW BE disables below its lowest enabled byte and those that Last DW BE disables above its highest one. For Length 1 both ends come from First DW BE, and First DW BE 0000 gives 1. A byte count of 4096 is sent as 0. The Lower Address of a read's completion is address bits 6:2 with bits 1:0 from the lowest enabled byte of First DW BE (00 when First DW BE is 0000), so an MRd of Length 1 with First DW BE 0001 at address 0x1234 gets Byte Count 1 and Lower Address 0x34. Every other completion has Lower Address 0. A completion is sent on the port that the request came from and takes Cpl credits there. A completion does not wait for any posted message of the configuration unit, and a posted message does not wait for a completion.
 
 Messages
 ~~~~~~~~
 
-A header-only broadcast message (Msg, routing 011) from port 0 is copied unchanged to ports 1, 2 and 3, in that order, each copy taking one P header credit. With TD set the copy keeps its digest beat. The configuration unit gathers PME_TO_Ack from ports 1, 2 and 3. When all three have arrived it sends one PME_TO_Ack (Fmt 001, Type 10101, message code 0x1B, Requester ID {captured bus number, 0, 0}, Tag 0, other fields zero) on port 0, and starts gathering again. A second PME_TO_Ack from a port before that counts once.
+A header-only broadcast message (Msg, routing 011) from port 0 is copied unchanged to ports 1, 2 and 3, in that order, each copy taking one P header credit. With TD set the copy keeps its digest beat. The configuration unit gathers PME_TO_Ack from ports 1, 2 and 3. When all three have arrived it sends one PME_TO_Ack (Fmt 001, Type 10101, message code 0x1B, Requester ID {captured bus number, 0, 0}, Tag 0, other fields zero) on port 0, and starts gathering again at once, so a PME_TO_Ack that arrives while that message waits for a credit counts for the next round. A second PME_TO_Ack from a port within one round counts once.
 
 Test modes
 ----------

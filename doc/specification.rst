@@ -87,11 +87,11 @@ The first synthesis at 8 entries gave about 95,000 cells, twice the planned 46,0
 Receive side
 ------------
 
-The receive front end registers each beat it takes and writes it into the SRAM pair in the next cycle, at the write pointer. A header beat is also written into header slot k mod N, where k counts the port's TLPs and N is ``DESC_ENTRIES``. The extent is computed from the header beat and capped at 32. The slot's abort flag is written in the cycle that writes the TLP's last beat. The write pointer and its Gray register advance after the write, one beat per cycle, so the Gray code changes one bit at a time.
+The receive front end registers each beat it takes and writes it into the SRAM pair at the write pointer, in the next cycle or, behind an early end, once the filling has ended. A header beat is also written into header slot k mod N, where k counts the port's TLPs and N is ``DESC_ENTRIES``. The extent is computed from the header beat and capped at 32. The slot's abort flag is written in the cycle that writes the TLP's last beat. The write pointer and its Gray register advance after the write, one beat per cycle, so the Gray code changes one bit at a time.
 
 A header beat is taken only when a slot is free and at least 32 beats are free, counted against the synchronized freed pointer. A slot is free once the freed pointer has passed the end of the TLP that last used it. ``rxP_ready`` is a register, computed from the state after the current cycle's transfer.
 
-Malformed TLPs are handled at the input. When ``end`` arrives early, the abort flag is set and the write pointer is stepped to the extent, one beat a cycle, with ``rxP_ready`` low meanwhile. When the extent is reached without ``end``, the abort flag is set with the last beat and later beats are dropped until ``end``.
+Malformed TLPs are handled at the input. When ``end`` arrives early, the abort flag is set and the write pointer is stepped to the extent, one beat a cycle, which fills the missing beats. ``rxP_ready`` falls one cycle after the early end is taken, so one more beat can be taken, and it waits in the input register until the filling ends. When the extent is reached without ``end``, the abort flag is set with the last beat and later beats are dropped until ``end``.
 
 Core side
 ---------
@@ -115,7 +115,7 @@ A grant to egress d needs all of these:
 - the egress flow-control permit of d is set;
 - the duplicate enable registers show the crossbar region and the source port region clocked at the coming edge.
 
-The configuration unit is a sixth requester that shares crossbar input 0 with ingress 0. The two are arbitrated round robin for the input before the egress allocators see them. The input 0 arbiter gives the other requester priority after each grant on input 0, and also turns in every cycle in which both ask and neither is granted. If it turned on grants alone, ingress 0 could present a parked read for a stalled partner for ever and starve the configuration unit's completion. A fifth allocator grants TLPs to the configuration unit when it can take one of that class.
+The configuration unit is a sixth requester that shares crossbar input 0 with ingress 0. In each cycle the input 0 arbiter chooses only between those of the two requests that can be granted in that cycle, which means their egress or the configuration unit's sink is free and accepting, the credits suffice and the input is free. When both can be granted, the one whose turn it is goes, and the turn passes to the other after each grant on input 0, and only on grants. A request that cannot be granted therefore never keeps the other from being seen, and neither does ingress 0's alternation between its ring head and its oldest parked entry. The choice is made within the grant cycle, so grant to SRAM read address stays within one cycle. A fifth allocator grants TLPs to the configuration unit when it can take one of that class.
 
 Credits for the whole TLP are taken at the grant. When a cut-through TLP ends aborted, the ingress reports it with its last read, and the allocator takes its credits back from the consumed counts.
 
@@ -179,7 +179,7 @@ The egress region does not add a serial wake. It is woken by the decode result t
 Throughput
 ~~~~~~~~~~
 
-In steady state at one beat a cycle, the egresses are never idle, so TLPs are stored and forwarded. A TLP of 5 beats is complete in the buffer about 3 cycles after its last beat, while the previous TLP to that egress still has reads to issue, and the allocator grants it in the cycle after the previous TLP's last read. So every egress sends one beat a cycle without gaps, given enough credits. With TLPs of mixed length, store and forward needs a backlog of one longest TLP (18 beats), and since the receive side runs at exactly one beat a cycle the backlog can only grow by a lost transmit beat. Each port loses that one beat once, at its first longest TLP, and none after.
+In steady state at one beat a cycle, the egresses are never idle, so TLPs are stored and forwarded. A TLP of 5 beats is complete in the buffer about 3 cycles after its last beat, while the previous TLP to that egress still has reads to issue, and the allocator grants it in the cycle after the previous TLP's last read. So every egress sends one beat a cycle without gaps, given enough credits. With TLPs of mixed length, store and forward needs a backlog of one longest TLP (18 beats), and since the receive side runs at exactly one beat a cycle the backlog can only grow by a lost transmit beat. At full rate with mixed payloads, each egress idles about 15 cycles once, after its first 18-beat TLP has cut through, while the next 18-beat TLP arrives to be stored. It loses nothing after that, and the sustained rate holds.
 
 Clocks
 ------
@@ -239,7 +239,7 @@ Crossings
      - ``swdp_reset_sync``
      - max delay 1.0 ns
 
-No other signal crosses. Nothing sits between synchronizer stages, and each Gray count is used alone, never combined with another synchronized value. The Gray bound is 0.8 ns so that delay plus up to 80 ps of launch skew stays under one source period, and a pointer is never sampled torn. A slot is written at least one receive cycle before the write pointer that covers it, and it is read only after that pointer has passed two core flops, so the slot is stable long before the 1.0 ns bound ends.
+No other signal crosses. Nothing sits between synchronizer stages, and each Gray count is used alone, never combined with another synchronized value. The Gray bound is 0.8 ns so that delay plus up to 80 ps of launch skew stays under one source period, and a pointer is never sampled torn. A header slot is written at least one receive cycle before the write pointer that covers it, and it is read only after that pointer has passed two core flops, so the slot is stable long before the 1.0 ns bound ends. The abort flag is written at the same edge as the pointer's step over the last beat, and it is read only after that step has passed two core flops, so the 1.0 ns bound still holds for it.
 
 Clock trunk and gating
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -397,7 +397,7 @@ The builder sees each gate's clock pin as one sink of its region's tree, so a ga
 
 The ECO stage's clock trim later steps each SRAM clock buffer towards the middle of all the registers of its tree, the gated ones included.
 
-A local gate sees its clock before its flops, like the regional gates, so its enable path gets less than a cycle. The enable is timed against the gate's own clock arrival by the cell's clock-gating check. A fed gate sees the clock about as much earlier as its group's own delay, about 90 ps at SS. Two enables start at input ports: ``txP_ready`` reaches the skid buffers' gates through the egress's skid logic, and the credit returns reach the first credit-return stage's gates. Their budgets (500 ps after the mean arrival) leave less time to a gate than to a flop, so these paths are judged at the clock stage.
+A local gate sees its clock before its flops, like the regional gates, so its enable path gets less than a cycle. The enable is timed against the gate's own clock arrival by the cell's clock-gating check. A fed gate sees the clock about as much earlier as its group's own delay, about 90 ps at SS. Three groups of enables start at input ports: ``txP_ready`` reaches the skid buffers' gates through the egress's skid logic, the credit returns reach the first credit-return stage's gates, and ``rxP_valid`` and ``rxP_start`` reach the header slots' gates through the header accept. Their budgets (500 ps after the mean arrival of ``clk_core``, 400 ps after that of ``rx_clkP``) leave less time to a gate than to a flop, so these paths are judged at the clock stage.
 
 The sign-off power check takes its activity from a simulation of the final netlist on the workload, so every gated clock net carries its own toggle rate, and release 1.0's figure came from the same check on its own final netlist. Both are computed at TT.
 
