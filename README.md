@@ -8,7 +8,9 @@ The picture is the routed layout of run F6, the database of both releases, with 
 
 ## Status
 
-Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is open and not signed off. Its run L5 (commits db794c8 to 917296b; views in `handoff/lp/` from 917296b) reached a full sign-off run that passed 29 of its 30 checks, the power goal among them (29.265 mW for the logic and its clocks against 46.760 mW in release 1.0, goal at most 37.408 mW), `frozen`, `rebuilt`, and setup and hold in all three modes at SS, TT and FF, with every own check passing. It failed one check, `clocks`: 176 of 14,938 register clock pins behind 16 local gates exceed the 60 ps clock slew limit at TT (worst 86.1 ps). Since then the ECO stage splits local gates over a clock slew limit (b36ac78); a trial of that step on L5's routed database left no register clock pin over the limit, but no run of the changed flow has reached sign-off: run L6 (c38304f) split gates in each of four ECO rounds, the last ones at 60.1 to 61.4 ps at SS, never repaired its functional setup (-11.9 ps) because a splitting round repairs none, and was stopped before its check-only round. Since bce9603 the ECO stage judges local gates at TT against 55 ps, where L6's later splits read at most 53.1 ps, and repairs timing in a second session after a split; run L7 continues L6 from its ECO stage with that change (runs/low_power.rst). Releases 1.0 and 1.1 stand as signed off.
+Releases 1.0 and 1.1 are open, with a new layout from synthesis under way (run F8). Four RTL mends (the RTL freeze table below) and the keep-out's move to the place that the requirements give, measured from the block's outline (commit 8cdcd08), change every stage from synthesis on, so both releases are laid out, ECO'd and signed off again. Until then the figures in this section and its tables are those of the last signed-off layout, runs F7 and X2 at commit 49f5c74, which predates the mends, and the views in `handoff/` and `handoff/capture/` are that layout's.
+
+Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is deferred and not signed off. Its database (run L5, and the later runs L6 and L7 of its ECO stage) predates the RTL mends and the keep-out's move. Its flow shares the RTL and the floorplan, and CI still builds it through global placement.
 
 Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. The capture ECO (`make capture-eco`) judged capture, `func` and `shift` at SS, TT and FF on 1.0's routed database and found every mode met before any repair, so it added and resized no cell (runs/capture.rst): 1.0's hold repair in `shift` had already mended every short path of capture, which runs on the same clock network. Both releases were signed off at commit 49f5c74 in one clone:
 
@@ -113,6 +115,10 @@ Changes after the freeze:
 | Commit | Change | Reason |
 |---|---|---|
 | 90f2a45 | the ingress descriptor queue is a packed array | F1's sign-off report, `rtl: 1648 of 15069 registers' next states differ from the RTL`. As a memory the queue lost its constant columns in synthesis and the rest were renumbered, so the netlist's flops no longer matched the RTL's by name (runs/second_pass.rst) |
+| 6333f55 | the input 0 arbiter (`swdp_alloc`) chooses only between the requesters that can be granted in the cycle, and passes the turn on grants alone | with the configuration unit's completion waiting for a Cpl credit on port 0 and a request of port 0 parked for the unit, port 0's posted TLPs and completions did not leave until port 0 received a Cpl credit, against the interface (Ordering and forwarding): the arbiter turned in every cycle in which both asked and neither was granted, in phase with ingress 0's alternation of ring head and parked entry. The same turning broke the turns between port 0 and the unit when both could be granted |
+| 6333f55 | the UR completion of an MRdLk is a CplLk (`swdp_config`) | PCIe Base Specification, TLP types: a completer that does not support locked requests answers an MRdLk with a CplLk of status Unsupported Request; the block sent a Cpl |
+| 6333f55 | a poisoned configuration write is not applied and is answered with UR (`swdp_config`) | PCIe Base Specification, Rules for Use of Data Poisoning: a poisoned configuration write must not modify its target; the block wrote port 1's memory window and completed with status 000 |
+| 6333f55 | UR completions of reads carry the read's Byte Count and Lower Address, and of AtomicOps the operand size (`swdp_config`) | PCIe Base Specification, Completion Rules: an unroutable MRd of Length 1, First DW BE 0001 at 0x1234 was answered with Byte Count 4 and Lower Address 0, where the rules give 1 and 0x34 |
 
 ## Open items
 
