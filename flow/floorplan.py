@@ -7,6 +7,7 @@ from pathlib import Path
 # TARGETS
 UTILIZATION = 0.52
 ASPECT = 1.4                # die width over height
+DIE_AREA_LIMIT = 29600.0    # um2
 MARGIN = 1.08               # core to die edge, four rows
 KEEPOUT = 14.0
 KEEPOUT_X = 0.40            # centre, fraction of die width from the west edge
@@ -92,10 +93,17 @@ def main():
     b = 2 * MARGIN * (ASPECT - 1.0)
     core_height = (-b + math.sqrt(b * b + 4 * ASPECT * core_area)) / (2 * ASPECT)
     core_height = round(core_height / ROW) * ROW
-    die_height = core_height + 2 * MARGIN
-    die_width = round(ASPECT * die_height / SITE) * SITE
-    core_width = snap(die_width - 2 * MARGIN, SITE)
-    die_width = core_width + 2 * MARGIN
+
+    # Where the target utilization asks for more than the die area limit, the outline is the largest
+    # 1.4:1 one under the limit, and utilization rises above the target.
+    while True:
+        die_height = core_height + 2 * MARGIN
+        die_width = round(ASPECT * die_height / SITE) * SITE
+        core_width = snap(die_width - 2 * MARGIN, SITE)
+        die_width = core_width + 2 * MARGIN
+        if die_width * die_height <= DIE_AREA_LIMIT:
+            break
+        core_height -= ROW
     core = (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
     utilization = (cell_area + scan_area + sram_area) / (core_width * core_height)
 
