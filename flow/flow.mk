@@ -122,8 +122,8 @@ check-floorplan-bad: $(CHECK_ODB)
 	@grep "^FAIL" $(BUILD)/check_floorplan_bad.log
 	@grep -q "^FAIL orientation" $(BUILD)/check_floorplan_bad.log
 	@grep -q "^FAIL pin side" $(BUILD)/check_floorplan_bad.log
-	@grep -q "^FAIL keepout hard placement blockage" $(BUILD)/check_floorplan_bad.log
-	@grep -q "^FAIL keepout routing blockage" $(BUILD)/check_floorplan_bad.log
+	@grep -q "^FAIL keepout: hard placement blockage" $(BUILD)/check_floorplan_bad.log
+	@grep -q "^FAIL keepout: routing blockage" $(BUILD)/check_floorplan_bad.log
 	@echo "PASS check_floorplan fails on a turned SRAM, a moved pin and a keep-out centred on the core, as it must"
 
 EARLY_CONFIG ?= signoff/gwadar_swdp.toml
