@@ -1,12 +1,14 @@
 from model.routing import DOWNSTREAM_PORTS, UPSTREAM, BridgeRegisters
 from model.tlp import (
-    PME_TO_ACK, ROUTE_GATHERED, STATUS_SUCCESS, STATUS_UNSUPPORTED, Kind, bits, completion, message,
+    ATOMIC_KINDS, PME_TO_ACK, READ_KINDS, ROUTE_GATHERED, STATUS_SUCCESS, STATUS_UNSUPPORTED, Kind, bits,
+    completion, message,
 )
 
 CLASS_CODE = 0x060400
 DEVICE_ID = 0x0000  # parameter defaults of the top
 VENDOR_ID = 0x0000
 COUNTER_MODULUS = 1 << 16
+BYTE_COUNT_MODULUS = 1 << 12   # 4096 bytes are sent as 0
 FUNCTIONS = (0, 1, 2, 3)
 PREFETCH_64BIT = 0x00010001  # bits 3:0 and 19:16 read 0001
 
@@ -36,6 +38,30 @@ REGISTERS = (ID, CLASS, BUS_NUMBERS, MEMORY_WINDOW, PREFETCH_WINDOW, PREFETCH_BA
 
 def byte_mask(byte_enables):
     return sum(0xFF << (8 * byte) for byte in range(4) if byte_enables >> byte & 1)
+
+
+def enabled_bytes(byte_enables):
+    return [byte for byte in range(4) if byte_enables >> byte & 1]
+
+
+def read_byte_count(request):
+    first = enabled_bytes(request.first_byte_enables)
+    if request.length == 1:
+        return first[-1] - first[0] + 1 if first else 1
+    last = enabled_bytes(request.last_byte_enables)
+    if not first or not last:
+        raise ValueError("a read longer than 1 DW needs both byte enable fields")
+    return (4 * request.length - first[0] - (3 - last[-1])) % BYTE_COUNT_MODULUS
+
+
+def read_lower_address(request):
+    first = enabled_bytes(request.first_byte_enables)
+    return bits(request.address, 6, 2) << 2 | (first[0] if first else 0)
+
+
+def atomic_byte_count(request):
+    operand_bytes = 2 if request.kind == Kind.CAS else 4
+    return request.length * operand_bytes % BYTE_COUNT_MODULUS
 
 
 class ConfigSpace:
@@ -102,25 +128,34 @@ class ConfigSpace:
         self.unroutable[port] = (self.unroutable[port] + 1) % COUNTER_MODULUS
 
     # COMPLETIONS
-    def _completion(self, request, function, status, data=None):
+    def _completion(self, request, function, status, data=None, byte_count=4, lower_address=0, locked=False):
         return completion(
             requester=request.requester_id,
             tag=request.tag,
             completer=self.captured_bus << 8 | function,
             status=status,
-            byte_count=4,
+            byte_count=byte_count,
+            lower_address=lower_address,
             payload=() if data is None else (data,),
             tc=request.tc,
             attr=request.attr,
+            locked=locked,
         )
 
     def unsupported_request(self, request, port):
+        if request.kind in READ_KINDS:
+            return self._completion(request, port, STATUS_UNSUPPORTED, byte_count=read_byte_count(request),
+                                    lower_address=read_lower_address(request),
+                                    locked=request.kind == Kind.MRDLK)
+        if request.kind in ATOMIC_KINDS:
+            return self._completion(request, port, STATUS_UNSUPPORTED, byte_count=atomic_byte_count(request))
         return self._completion(request, port, STATUS_UNSUPPORTED)
 
     def serves(self, request):
         return (request.config_device == 0
                 and request.config_function in FUNCTIONS
-                and request.length_field == 1)
+                and request.length_field == 1
+                and not (request.kind == Kind.CFGWR0 and request.ep))
 
     def type0_request(self, request):
         """Completion for a Type 0 configuration request taken from port 0."""

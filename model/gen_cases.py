@@ -442,6 +442,54 @@ def config_unsupported(writer):
     writer.end()
 
 
+def locked_read(address, length, first_be, last_be, requester, tag, four_dw=False):
+    read = t.memory_request(address, length=length, first_be=first_be, last_be=last_be, requester=requester,
+                            tag=tag, four_dw=four_dw)
+    return read.with_dw0(read.dw0 | 1 << 24)
+
+
+def unsupported_byte_counts(writer):
+    # Unsupported Request completions of reads carry the read's byte count and lower address,
+    # those of AtomicOps the operand size, and every other one 4 and 0.
+    writer.case("unsupported_byte_counts")
+    writer.configure()
+    for source in PORTS:
+        requester = requester_of(source)
+        if source == 0:
+            low, high = 0x0000_1234, 0x9_0000_1268
+        else:
+            low = LAYOUT[source].memory_base << 20 | 0x1234
+            high = LAYOUT[source].prefetch_base << 20 | 0x1268
+        requests = [
+            t.memory_request(low, first_be=0b0001, requester=requester, tag=writer.next_tag(source)),
+            t.memory_request(high, first_be=0b0100, requester=requester, tag=writer.next_tag(source), four_dw=True),
+            t.memory_request(low + 0x20, first_be=0b0000, requester=requester, tag=writer.next_tag(source)),
+            t.memory_request(low + 0x44, first_be=0b0110, requester=requester, tag=writer.next_tag(source)),
+            t.memory_request(low - 0x34, length=64, requester=requester, tag=writer.next_tag(source)),
+            t.memory_request(low + 0x5D4, length=3, first_be=0b1100, last_be=0b0011, requester=requester,
+                             tag=writer.next_tag(source), tc=source, attr=0b101),
+            t.memory_request(low, length=0, first_be=0b1000, last_be=0b0001, requester=requester,
+                             tag=writer.next_tag(source)),
+            t.memory_request(high, length=0, requester=requester, tag=writer.next_tag(source), four_dw=True),
+            locked_read(low + 0x1E0, 2, 0b1110, 0b0111, requester, writer.next_tag(source)),
+            locked_read(high + 0x10, 1, 0b1000, 0b0000, requester, writer.next_tag(source), four_dw=True),
+            t.atomic_request(low + 0x54, 0b01100, length=2, requester=requester, tag=writer.next_tag(source)),
+            t.atomic_request(high + 0x54, 0b01101, length=1, requester=requester, tag=writer.next_tag(source),
+                             four_dw=True),
+            t.atomic_request(low + 0x58, 0b01110, length=4, requester=requester, tag=writer.next_tag(source)),
+            t.atomic_request(high + 0x58, 0b01110, length=8, requester=requester, tag=writer.next_tag(source),
+                             td=1, four_dw=True),
+            t.raw(0x02000001, requester << 16 | (writer.next_tag(source) & 0xFF) << 8 | 0x01, 0x0000_1234),  # IORd
+        ]
+        for request in requests:
+            writer.send(source, request)
+        writer.drain()
+    writer.config_read(1, 0x08, device=2)
+    writer.drain()
+    writer.read_counters()
+    writer.end()
+
+
 def credits_exact(writer):
     # Each limit covers exactly the TLPs sent, so a digest charged as data would stall the case.
     writer.case("credits_exact", credits=[
@@ -553,7 +601,8 @@ def unclassified_encodings(writer):
 
 def config_captured_bus(writer):
     # Every Type 0 write that the configuration unit takes moves the captured bus before its
-    # own completion is made, Unsupported Request ones included. Reads never move it.
+    # own completion is made, Unsupported Request ones included. Reads never move it. The
+    # poisoned write is not applied, so function 3 keeps the value of the write before it.
     writer.case("config_captured_bus")
     accesses = [
         (writer.config_write, (0, 0x3C, 0), dict(bus=0x12)),
@@ -565,7 +614,7 @@ def config_captured_bus(writer):
         (writer.config_write, (2, 0x18, 0x00060500), dict(bus=0xDE, byte_enables=0x0)),
         (writer.config_write, (3, 0x18, 0x00090800), dict(bus=0xFF)),
         (writer.config_write, (0, 0x00, 0xFFFFFFFF), dict(bus=0x00)),
-        (writer.config_write, (2, 0x18, 0x00060500), dict(bus=0x21, ep=1)),
+        (writer.config_write, (3, 0x18, 0x000B0A00), dict(bus=0x21, ep=1)),
     ]
     for access, arguments, fields in accesses:
         access(*arguments, **fields)
@@ -622,6 +671,7 @@ CASES = [
     lambda writer: config_registers(writer, (1, 2, 3), "config_registers_bridges"),
     config_completion_fields,
     config_unsupported,
+    unsupported_byte_counts,
     config_captured_bus,
     credits_exact,
     broadcast_and_pme,

@@ -112,6 +112,8 @@ _CLASSES = {
 MEMORY_KINDS = {Kind.MRD, Kind.MRDLK, Kind.MWR, Kind.FETCHADD, Kind.SWAP, Kind.CAS}
 CONFIG_KINDS = {Kind.CFGRD0, Kind.CFGWR0, Kind.CFGRD1, Kind.CFGWR1}
 COMPLETION_KINDS = {Kind.CPL, Kind.CPLD, Kind.CPLLK, Kind.CPLDLK}
+READ_KINDS = {Kind.MRD, Kind.MRDLK}
+ATOMIC_KINDS = {Kind.FETCHADD, Kind.SWAP, Kind.CAS}
 
 
 def bits(value, high, low):
@@ -216,6 +218,10 @@ class Tlp:
     @property
     def first_byte_enables(self):
         return bits(self.header[1], 3, 0)
+
+    @property
+    def last_byte_enables(self):
+        return bits(self.header[1], 7, 4)
 
     @property
     def message_code(self):

@@ -149,11 +149,20 @@ def test_every_write_reports_its_own_bus(space):
         assert space.captured_bus == bus
 
 
-def test_poisoned_write_is_applied(space):
-    done = space.type0_request(t.config_request(0x05, 0, 2, 0x18, write=True, data=0x00070600, ep=1))
-    assert t.bits(done.header[1], 15, 13) == t.STATUS_SUCCESS
+def test_poisoned_write_is_not_applied(space):
+    space.write(1, 0x20, 0x12301200, 0xF)
+    done = space.type0_request(t.config_request(0x05, 0, 1, 0x20, write=True, data=0x45604560, ep=1,
+                                                requester=0x0000, tag=0x33))
+    assert space.read(1, 0x20) == 0x12301200
+    assert space.captured_bus == 0x05
+    assert done.header[:3] == (0x0A000000, 0x05002004, 0x00003300)
     assert done.ep == 0
-    assert space.read(2, 0x18) == 0x00070600
+
+
+def test_poisoned_read_is_served(space):
+    done = space.type0_request(t.config_request(0x05, 0, 0, 0x08, ep=1))
+    assert t.bits(done.header[1], 15, 13) == t.STATUS_SUCCESS
+    assert done.payload == (0x06040000,)
 
 
 def test_read_does_not_capture_bus(space):
@@ -209,3 +218,85 @@ def test_pme_to_ack_gathering(space):
     assert space.gather_pme_to_ack(3) is None
     assert space.gather_pme_to_ack(1) is None
     assert space.gather_pme_to_ack(2) is not None
+
+
+# UNSUPPORTED REQUEST BYTE COUNT AND LOWER ADDRESS
+def read_request(address, length=1, first_be=0xF, last_be=None, locked=False):
+    request = t.memory_request(address, length=length, first_be=first_be, last_be=last_be)
+    if locked:
+        request = request.with_dw0(request.dw0 | 1 << 24)
+    return request
+
+
+def count_and_address(done):
+    return t.bits(done.header[1], 11, 0), t.bits(done.header[2], 6, 0)
+
+
+@pytest.mark.parametrize("first_be, byte_count, low_bits", [
+    (0b1111, 4, 0), (0b1001, 4, 0), (0b1101, 4, 0), (0b1011, 4, 0),
+    (0b0111, 3, 0), (0b0101, 3, 0), (0b1110, 3, 1), (0b1010, 3, 1),
+    (0b0011, 2, 0), (0b0110, 2, 1), (0b1100, 2, 2),
+    (0b0001, 1, 0), (0b0010, 1, 1), (0b0100, 1, 2), (0b1000, 1, 3), (0b0000, 1, 0),
+])
+def test_one_dw_read_byte_count(space, first_be, byte_count, low_bits):
+    done = space.unsupported_request(read_request(0x0000_1254, first_be=first_be, last_be=0), 0)
+    assert count_and_address(done) == (byte_count, 0x54 | low_bits)
+
+
+def test_unsupported_read_example(space):
+    space.captured_bus = 0x03
+    done = space.unsupported_request(t.memory_request(0x1234, first_be=0b0001, requester=0x0010, tag=0x21), 0)
+    assert done.header[:3] == (0x0A000000, 0x03002001, 0x00102134)
+
+
+@pytest.mark.parametrize("length, first_be, last_be, byte_count", [
+    (64, 0xF, 0xF, 256),
+    (2, 0xF, 0xF, 8),
+    (3, 0b1100, 0b0011, 8),
+    (2, 0b1000, 0b0001, 2),
+    (32, 0b1110, 0b0111, 126),
+    (0, 0xF, 0xF, 0),           # 1024 DW, 4096 bytes sent as 0
+    (0, 0b1000, 0b0001, 4090),
+])
+def test_longer_read_byte_count(space, length, first_be, last_be, byte_count):
+    done = space.unsupported_request(read_request(0x0000_2040, length, first_be, last_be), 0)
+    assert done.header[1] & 0xFFF == byte_count
+
+
+def test_four_dw_read_lower_address_from_dw3(space):
+    request = read_request(0x9_0000_1268, first_be=0b0100, last_be=0)
+    assert request.four_dw
+    done = space.unsupported_request(request, 0)
+    assert count_and_address(done) == (1, 0x6A)
+
+
+def test_locked_read_gets_locked_completion(space):
+    request = read_request(0x0000_3014, length=2, first_be=0b1110, last_be=0b0111, locked=True)
+    assert request.kind == t.Kind.MRDLK
+    done = space.unsupported_request(request, 2)
+    assert done.kind == t.Kind.CPLLK
+    assert done.dw0 == 0x0B000000
+    assert t.bits(done.header[1], 15, 13) == t.STATUS_UNSUPPORTED
+    assert t.bits(done.header[1], 23, 16) == 2
+    assert count_and_address(done) == (6, 0x15)
+
+
+@pytest.mark.parametrize("type_, length, byte_count", [
+    (0b01100, 2, 8), (0b01100, 1, 4), (0b01101, 1, 4), (0b01101, 2, 8), (0b01110, 4, 8), (0b01110, 8, 16),
+])
+def test_atomic_byte_count(space, type_, length, byte_count):
+    done = space.unsupported_request(t.atomic_request(0x0000_4054, type_, length=length), 1)
+    assert done.kind == t.Kind.CPL
+    assert count_and_address(done) == (byte_count, 0)
+
+
+@pytest.mark.parametrize("request_", [
+    t.raw(0x02000001, 0x00000001, 0x0000_1234),                     # IORd
+    t.raw(0x42000001, 0x00000003, 0x0000_1234, payload=(5,)),      # IOWr
+    t.config_request(0x01, 1, 0, 0x08, first_be=0x1),
+    t.config_request(0x01, 0, 0, 0x08, write=True, first_be=0x2, ep=1),
+])
+def test_other_unsupported_keep_four_and_zero(space, request_):
+    done = space.unsupported_request(request_, 0)
+    assert count_and_address(done) == (4, 0)
+    assert done.kind == t.Kind.CPL

@@ -247,13 +247,14 @@ def test_unsupported_writes_move_captured_bus(cases):
     pairs = configuration_replies(case_named(cases, "config_captured_bus"))
     writes = [(request.target_bus, reply) for request, reply in pairs if request.kind == t.Kind.CFGWR0]
     assert [bus for bus, _ in writes] == [0x12, 0x56, 0x78, 0x9A, 0xDE, 0xFF, 0x00, 0x21]
-    assert [reply.completion_status for _, reply in writes] == [0, 1, 1, 1, 0, 0, 0, 0]
+    assert [reply.completion_status for _, reply in writes] == [0, 1, 1, 1, 0, 0, 0, 1]
     for bus, reply in writes:
         assert t.bits(reply.header[1], 31, 24) == bus
+    assert t.bits(writes[-1][1].header[1], 23, 16) == 0   # function of port 0
     values = register_values(case_named(cases, "config_captured_bus"))
     assert values[(1, 0x18)] == 0x0000FF00
-    assert values[(2, 0x18)] == 0x00060500   # the poisoned write is applied
-    assert values[(3, 0x18)] == 0x00090800
+    assert values[(2, 0x18)] == 0x0000FF00
+    assert values[(3, 0x18)] == 0x00090800   # the poisoned write is not applied
 
 
 def test_routing_after_reset_sends_nothing_down(cases):
@@ -340,3 +341,29 @@ def test_every_register_read_and_written_in_every_function(cases):
             assert (function, offset) in reads
             for byte_enables in (0x0, 0x1, 0x2, 0x4, 0x8, 0xF):
                 assert (function, offset, byte_enables) in writes
+
+
+def test_unsupported_byte_counts_of_port_0(cases):
+    case = case_named(cases, "unsupported_byte_counts")
+    replies = [t.Tlp.from_beats(step[4]) for step in case["steps"]
+               if step[0] == "expect" and step[1] == 0 and step[2] == 4]
+    unsupported = [reply for reply in replies if reply.completion_status == t.STATUS_UNSUPPORTED]
+    fields = [(reply.kind, reply.header[1] & 0xFFF, t.bits(reply.header[2], 6, 0)) for reply in unsupported]
+    assert fields == [
+        (t.Kind.CPL, 1, 0x34),
+        (t.Kind.CPL, 1, 0x6A),
+        (t.Kind.CPL, 1, 0x54),
+        (t.Kind.CPL, 2, 0x79),
+        (t.Kind.CPL, 256, 0x00),
+        (t.Kind.CPL, 8, 0x0A),
+        (t.Kind.CPL, 4090, 0x37),
+        (t.Kind.CPL, 0, 0x68),
+        (t.Kind.CPLLK, 6, 0x15),
+        (t.Kind.CPLLK, 1, 0x7B),
+        (t.Kind.CPL, 8, 0),
+        (t.Kind.CPL, 4, 0),
+        (t.Kind.CPL, 8, 0),
+        (t.Kind.CPL, 16, 0),
+        (t.Kind.CPL, 4, 0),
+        (t.Kind.CPL, 4, 0),
+    ]

@@ -86,6 +86,95 @@ def test_unsupported_request_uses_completion_credits_of_source():
     assert len(switch.departures[2]) == 2
 
 
+def test_unroutable_reads_and_atomics_get_their_byte_count():
+    switch = configured()
+    switch.config.captured_bus = 0x01
+    read = t.memory_request(0x0000_1234, first_be=0b0001, requester=0x0000, tag=0x12)
+    locked = t.raw(0x01000002, 0x0000_137E, 0x0000_3014)
+    cas = t.atomic_request(0x0000_4054, 0b01110, length=4, requester=0x0000, tag=0x14)
+    for request in (read, locked, cas):
+        switch.receive(0, request)
+    replies = sent(switch, 0)
+    assert [reply.header[:3] for reply in replies] == [
+        (0x0A000000, 0x01002001, 0x00001234),
+        (0x0B000000, 0x01002006, 0x00001315),
+        (0x0A000000, 0x01002008, 0x00001400),
+    ]
+
+
+def test_poisoned_configuration_write_leaves_routing():
+    switch = configured()
+    switch.receive(0, t.config_request(0x06, 0, 1, 0x20, write=True, data=0xFFF0_0000, ep=1))
+    [reply] = sent(switch, 0)
+    assert reply.completion_status == t.STATUS_UNSUPPORTED
+    assert reply.header[1] >> 16 == 0x0600
+    assert switch.config.captured_bus == 0x06
+    switch.receive(0, t.memory_request(0x9000_0000, write=True))
+    assert len(sent(switch, 1)) == 1
+
+
+def cpl_limited(port, header_limit):
+    # Every credit infinite except the Cpl header limit of one port.
+    switch = Switch(0x5A01, 0x1D0F)
+    switch.config.bridges[1] = BridgeRegisters(0x02, 0x04, 0x900, 0x90F, 0x4000, 0x400F)
+    switch.config.bridges[2] = BridgeRegisters(0x05, 0x05, 0x920, 0x93F, 0x8000, 0x803F)
+    switch.config.bridges[3] = BridgeRegisters(0x08, 0x0A, 0xA00, 0xA00, 0xC00, 0xC0F)
+    for egress in range(4):
+        for fc_type in (t.POSTED, t.NON_POSTED, t.COMPLETION):
+            limit = header_limit if (egress, fc_type) == (port, t.COMPLETION) else 0
+            switch.flow_control(egress, fc_type, limit, 0, init=True)
+    switch.config.captured_bus = 0x01
+    return switch
+
+
+@pytest.mark.parametrize("blocked", [
+    t.config_request(0x01, 0, 0, 0x00, tag=3),
+    t.config_request(0x01, 0, 2, 0x3C, write=True, tag=3),
+    t.memory_request(0x1000_0000, tag=3),
+])
+def test_parked_request_beside_waiting_completion(blocked):
+    switch = cpl_limited(0, 2)
+    for tag in range(2):
+        switch.receive(0, t.config_request(0x01, 0, 0, 0x08, tag=tag))
+    switch.receive(0, t.config_request(0x01, 0, 1, 0x3C, write=True, tag=2))
+    assert len(sent(switch, 0)) == 2
+    assert switch.completion_holder is not None
+    switch.receive(0, blocked)
+    assert len(switch.parked[0]) == 1
+    writes = [t.memory_request(0x9200_0000 + 0x40 * index, write=True, length=8) for index in range(6)]
+    for write in writes:
+        switch.receive(0, write)
+    assert sent(switch, 2) == writes
+    assert len(sent(switch, 0)) == 2
+
+    switch.flow_control(0, t.COMPLETION, 4, 0)
+    assert len(sent(switch, 0)) == 4
+    assert switch.idle()
+
+
+def test_waiting_unsupported_request_of_another_port():
+    switch = cpl_limited(3, 1)
+    for tag in range(2):
+        switch.receive(3, t.memory_request(0xA000_0000, requester=0x0800, tag=tag))
+    assert len(sent(switch, 3)) == 1
+    assert switch.completion_holder is not None
+    switch.receive(0, t.config_request(0x01, 0, 0, 0x08, tag=2))
+    assert len(switch.parked[0]) == 1
+    passing = [
+        t.memory_request(0x9000_0000, write=True, length=4),
+        t.completion(0x0500, 3),
+        t.memory_request(0x9200_0000, write=True, length=4),
+        t.completion(0x0200, 4),
+        t.memory_request(0x9000_0040, write=True, length=4),
+        t.completion(0x0300, 5, payload=(9,)),
+    ]
+    for tlp in passing:
+        switch.receive(0, tlp)
+    assert sent(switch, 1) == [passing[0], passing[3], passing[4], passing[5]]
+    assert sent(switch, 2) == [passing[1], passing[2]]
+    assert not sent(switch, 0)
+
+
 def test_aborted_unroutable_not_counted():
     switch = configured()
     switch.receive(1, Arrival(t.memory_request(0x9000_0000), aborted=True))
