@@ -60,7 +60,7 @@ Runs
      - One TLP at a time from every port to every other port (a 64-byte write and a read), 64 idle cycles before each, at eight receive phases. Prints ``FIGURE latency_cycles``, the worst of the 192 samples.
      - DR-03
    * - ``test=contention``
-     - Three ports streaming to one egress with the round robin checked, back-to-back TLPs with no idle cycle, one NP credit left and two 1-beat reads, two cut-through requests in one cycle, crossbar input 0 shared by port 0 and the configuration unit, back-to-back after a transmit stall, and a stalled tx0 while 2-beat requests to the configuration unit from ports 0 to 3, and the TLPs behind them, must pass.
+     - Three ports streaming to one egress with the round robin checked, back-to-back TLPs with no idle cycle, one NP credit left and two 1-beat reads, two cut-through requests in one cycle, crossbar input 0 shared by port 0 and the configuration unit, back-to-back after a transmit stall, and a stalled tx0 while 2-beat requests to the configuration unit from ports 0 to 3, and the TLPs behind them, must pass. A stalled tx0 with its transmit register and skid buffer full, where 1-beat TLPs for tx0 wait and port 2's write passes its parked read. At every egress, the configuration unit's Unsupported Request waiting for a Cpl header credit and for a Cpl data limit more than 2^15 ahead of the consumed count, and its messages waiting for a P credit. Port 0's writes and completions passing its request parked for the configuration unit (a configuration read or write, or an unroutable read), while the unit's completion for port 0 or port 3 waits for a Cpl credit (``beside_waiting_completion``, ``beside_waiting_unsupported``). Port 0's writes and port 2's Unsupported Request waiting at tx2, where the credit returned first lets its own TLP go alone (``turns_on_credit_return``), and where port 1's 17-beat write holds tx2 and at most one write of port 0 may leave before the Unsupported Request, in 12 trials (``turns_after_busy_egress``).
      - DR-05
    * - ``test=credits``
      - Infinite Cpl from InitFC, kept after an update, infinite headers with finite data, reads parked without NP credits while 70 writes and completions pass them, parked reads granted while their input streams a long write, data limits one credit short and exactly met, 70 64-byte writes with digest through 64 data credits, and 4110 256-byte writes through one egress so that both counters wrap. After a core reset, with finite Cpl and infinite P credits at every egress: completions from every other port waiting at the Cpl header limit and at the data limit and leaving on the update, a parked read leaving while a completion waits at its port's ring head, and the older of two parked reads leaving while the younger one waits.
@@ -69,10 +69,10 @@ Runs
      - Link-layer abort stored and dropped, abort after cut-through nullified, poisoned TLPs, malformed writes at 5, 6, 18 and 33 beats with and without digest (early, exact and late end, slow and at full rate, extent 33 always dropped), 1-beat TLPs with a late end, non-posted TLPs over 4 beats dropped, a 128-bit CAS with digest parked and sent whole, start inside a TLP, beats outside a TLP, aborted and malformed configuration requests, and on every port a write that ends early with the next write directly behind it.
      - DR-04, DR-21
    * - ``test=config``
-     - Every register of every function read at reset, written with eight byte-enable patterns and read back, read-only and unlisted registers, Unsupported Request for device, function and Length, every unroutable kind from every port, encodings of no class, aborted unroutable requests, the counters, broadcast copies with and without digest, PME_TO_Ack gathering, a poisoned write, a new captured bus number, and the round robin of the configuration unit (a PME_TO_Ack from port 3 taken while ports 1 and 2 stream 300 of them).
+     - Every register of every function read at reset, written with eight byte-enable patterns and read back, read-only and unlisted registers, Unsupported Request for device, function and Length, every unroutable kind from every port, encodings of no class, aborted unroutable requests, the counters, broadcast copies with and without digest, PME_TO_Ack gathering, a poisoned write to port 1's memory window that must leave the window as it was, move the captured bus number and get Unsupported Request from function 0, a new captured bus number, and the round robin of the configuration unit (a PME_TO_Ack from port 3 taken while ports 1 and 2 stream 300 of them).
      - DR-06
    * - ``test=routing``
-     - Memory and prefetchable windows at base, limit, one below and one above, with 3-DW, 4-DW and address-routed messages from every port, an empty window, a 32-bit prefetchable window, bus ranges at their edges with completions, ID-routed messages and Type 1 requests (converted on the secondary bus), messages to the root, overlapping windows and ranges.
+     - Memory and prefetchable windows at base, limit, one below and one above, with 3-DW, 4-DW and address-routed messages from every port, an empty window, a 32-bit prefetchable window, bus ranges at their edges with completions, ID-routed messages and Type 1 requests (converted on the secondary bus), messages to the root, overlapping windows and ranges. Type, status, Byte Count and Lower Address of Unsupported Request completions on every port for MRd (3-DW and 4-DW, Length 1, 3, 64 and 1024, partial and empty byte enables), MRdLk (answered with CplLk), CAS, FetchAdd, Swap, I/O and configuration requests.
      - DR-06
    * - ``test=reset_core``
      - Three core resets in mixed traffic, one cutting a TLP on a transmit stream, a TLP offered on every port in the first cycle after each, InitFC on the fourth edge, an NP InitFC on the second edge that must be ignored, registers back at their reset values.
@@ -87,7 +87,7 @@ Runs
      - Single TLPs after 60 to 120 idle cycles, a credit return while every region is stopped, a parked read for a stopped egress, freed-pointer updates behind a stalled egress and a refill after idle, bursts between idle gaps with configuration reads. Then 20 requests, each alone in the block at four receive phases, whose completions must leave on the exact edge: configuration reads and writes, Unsupported Request on port 0, and reads and 4-beat CAS requests that downstream ports send into their own windows.
      - DR-03, DR-17, DR-20
    * - ``test=cases``
-     - The reference model's directed cases from ``tests/cases/model_cases.txt``: routing, Type 1 conversion, configuration, completions, Unsupported Request, broadcast and PME_TO_Ack, counters.
+     - The reference model's directed cases from ``tests/cases/model_cases.txt``: routing, Type 1 conversion, configuration, completions, Unsupported Request, the Byte Count and Lower Address of Unsupported Request completions for reads, locked reads, AtomicOps and I/O reads from every port, broadcast and PME_TO_Ack, counters.
      - DR-06
 
 Every run starts with InitFC sampled at the fourth edge after the core reset, so a lost first update shows in every run.
@@ -158,9 +158,12 @@ Each rule that the protocol models hold was broken once in a copy of a model (mo
    * - credit test against counts one edge late
      - one NP credit spent twice
      - ``test=contention`` (one NP credit, two 1-beat reads)
-   * - input 0 arbiter turning only on a grant
-     - a completion of the configuration unit starved
-     - ``test=contention`` (input 0 shared), ``test=credits`` (parked read beside a waiting completion)
+   * - input 0 arbiter choosing without regard to whether a request can be granted, and turning also when both ask and neither is granted
+     - a write of port 0 stuck behind its parked request while the configuration unit's completion waits for a Cpl credit
+     - ``test=contention`` (``beside_waiting_completion``, ``beside_waiting_unsupported``)
+   * - input 0 arbiter choosing without regard to whether a request can be granted, and turning on grants alone
+     - a completion of the configuration unit starved beside port 0's parked reads
+     - ``test=contention`` (input 0 shared, ``turns_on_credit_return``, ``turns_after_busy_egress``)
    * - candidates presented in a fixed order
      - TLPs stuck behind a parked read
      - ``test=credits`` (parked read leaving while a completion waits at the ring head)
@@ -209,7 +212,7 @@ Results
      -
    * - ``test=cases``
      - pass
-     - 17 cases
+     - 18 cases
 
 These results are from the sign-off bench and mutants check on commit 7f98203 (``signoff run --only lock,design,bench,mutants``). The workload's rate is 1000: every port took and sent one beat a cycle through the 4000-cycle window, with the bench offering a beat every cycle, holding ``txP_ready`` high and returning credits 20 cycles after each TLP. The rate was 997 before the freed pointer was changed to follow the reads, and 999 on two seeds after, until the workload opened each stream with two 18-beat writes (runs/full_rate.rst). Over seeds 1 to 10 the rate was 1000 every time and the latency 11. Every run passed with random initial values in the design and the bench (Verilator's ``--x-initial unique``) on an earlier commit.
 
@@ -219,14 +222,16 @@ After the framing flags of the transmit register were given a reset (Netlist che
 
 After ``test=gating`` was given the completion timing, the function checks on commit 1cf3600 (``signoff run signoff/gwadar_swdp.toml -j 3 --only lock,design,bench,mutants,coverage``) passed every run with rate 1000 and latency 11. The twelve runs took 3.7 s together, and the bench check took 268 s with its build.
 
+After the four RTL mends of commit 6333f55 and their tests, the function checks on commit e882b28 (``signoff run signoff/gwadar_swdp.toml --only design,bench,coverage,mutants``) passed every run with rate 1000 and latency 11, covered 1016 of 1016 lines and 395 of 395 branches, and caught 27 of 30 and 19 of 20 mutants. The twelve runs took about 3.0 s together, and the bench check 86 s with its build. Each test of a mend failed on the RTL of commit f8f0281, in a copy of the bench whose models kept the expectations of that RTL: ``test=contention`` with 10 errors (port 0's writes held behind the parked request, and up to 4 of port 0's writes ahead of the Unsupported Request), ``test=config`` with 3 (the poisoned write applied and completed with status 000) and ``test=routing`` with 16 (Byte Count 4, Lower Address 0 and Type 01010 in every Unsupported Request completion of a read or an AtomicOp).
+
 We checked the checks by building the bench on copies of the RTL with one fault each: a fixed-priority allocator, a credit test that allows one data credit too many, no Type 1 conversion, no release pulses, byte enables ignored on one register, and no ``txP_abort``. Every fault failed at least one run.
 
 Mutants
 -------
 
-The sign-off mutants check on commit 1cf3600 (the run named under Results) caught 26 of the 30 mutants drawn over all modules (86.7%, at least 85% needed) and 19 of the 20 in control logic (95%, at least 70% needed). One more was proved equivalent. Each run that catches a mutant failed under it and passed without it. The draw is the same as in run F2, where 18 of the 20 control mutants were caught.
+The sign-off mutants check on commit e882b28 (the run named under Results) caught 27 of the 30 mutants drawn over all modules (90%, at least 85% needed) and 19 of the 20 in control logic (95%, at least 70% needed). On commit 1cf3600 it caught 26 and 19. One more was proved equivalent. Each run that catches a mutant failed under it and passed without it. The draw is the same as in run F2, where 18 of the 20 control mutants were caught.
 
-The mutant that F2 left and this bench catches:
+The mutants that earlier benches left and this bench catches:
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +243,11 @@ The mutant that F2 left and this bench catches:
    * - ``swdp_credit_input``, ``busy``: ``second_valid_q != '0`` stuck at 1
      - ``test=gating``
      - It keeps the crossbar region clocked, so a completion of the configuration unit for a request alone in the block leaves one edge early. The interface note now gives that edge, and all 20 timed completions left 17 edges after the request's last beat instead of 18 (18 instead of 19 for the 4-beat CAS).
+   * - ``swdp_alloc``, ``credit_ok``: the match of class 2 inverted
+     - ``test=contention``
+     - Since commit 6333f55 the credit check also runs for the configuration unit's request. The run fails under the mutant in the test in which the configuration unit's completions wait at every egress for a Cpl header credit and for a Cpl data limit more than 2^15 ahead.
 
-The five survivors below change nothing that the interface note specifies, so we answer them with a reason and not with a test:
+The four survivors below change nothing that the interface note specifies, so we answer them with a reason and not with a test:
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +255,6 @@ The five survivors below change nothing that the interface note specifies, so we
 
    * - Mutant
      - Why no specified behaviour shows it
-   * - ``swdp_alloc``, ``credit_ok``: the match of class 2 inverted
-     - In the mutated netlist the inverted match selects ``infinite_data_q`` of egress 3 for a request of input 3. Input 3 never asks for egress 3, because a TLP is never routed back to its own port: an unroutable posted TLP is dropped and an unroutable non-posted one goes to the configuration unit. The same change for input 2 fails ``test=credits``.
    * - ``swdp_clock_ctrl``: ``en_port_dup_q[2]`` stuck at 1
      - The allocator reads the duplicate only together with a request of ingress 2. The request register is loaded from a captured slot, a descriptor or a holding entry, or holds its value, and each of these keeps port region 2 busy in the cycle before. So the duplicate is already 1 whenever it is read.
    * - ``swdp_ingress``, ``sram_ren``: ``~stream_active_q`` read as 1
@@ -258,7 +264,7 @@ The five survivors below change nothing that the interface note specifies, so we
    * - ``swdp_config``, ``tlp_done``: ``~in_abort`` stuck at 1
      - The configuration unit never receives an aborted TLP. TLPs for it are requested only once complete, and a complete TLP that ended aborted or malformed is dropped at its ingress.
 
-We checked this with a copy of the bench that prints every output at every edge of every clock (``txP_data`` only while ``txP_valid`` is high), built on the mutated netlist of F2's mutants check and run with each survivor and with none, seed 1, in all twelve runs. With each of the five survivors the outputs were the same as without a mutant. With the busy mutant the first difference in every run was the completion of the first configuration write leaving one cycle early.
+We checked this with a copy of the bench that prints every output at every edge of every clock (``txP_data`` only while ``txP_valid`` is high), built on the mutated netlist of F2's mutants check and run with each survivor and with none, seed 1, in all twelve runs. With each of the five survivors of that check (the four above and the ``credit_ok`` mutant, which the configuration unit's request did not reach then) the outputs were the same as without a mutant. With the busy mutant the first difference in every run was the completion of the first configuration write leaving one cycle early.
 
 Coverage
 --------

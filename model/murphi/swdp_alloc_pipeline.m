@@ -24,7 +24,8 @@ type
 
   -- MWr: posted, 2 beats, 1 header and 1 data credit
   -- MRd: non-posted, 1 beat, 1 header credit
-  -- Cpl: from the configuration unit, 1 beat, infinite credits
+  -- Cpl: from the configuration unit, 1 beat, infinite credits unless
+  --      partner 0 holds them
   kind_t: enum { MWR, MRD, CPL };
   class_t: enum { POSTED, NONPOSTED };
 
@@ -108,6 +109,7 @@ var
   partner: array [port_t] of partner_t;
   delivered: array [source_t] of 0..TLPS_PORT0 + TLPS_PORT1;
   np_stalled: boolean;                            -- partner 1 never frees NP credits
+  cpl_stalled: boolean;                           -- partner 0 has no Cpl credit and frees none
   quiet_edges: 0..QUIET_LIMIT;
 
 -- FUNCTIONS
@@ -136,12 +138,12 @@ begin
   return c <= p.hold_count;
 end;
 
-function CreditOk(a: credits_t; k: kind_t): boolean;
+function CreditOk(e: port_t; a: credits_t; k: kind_t): boolean;
 begin
   switch k
     case MWR: return a.p_hdr >= 1 & a.p_data >= 1;
     case MRD: return a.np_hdr >= 1;
-    case CPL: return true;
+    case CPL: return !(cpl_stalled & e = 0);
   end;
   return false;
 end;
@@ -296,7 +298,9 @@ end;
 
 -- START
 
-ruleset stall: boolean do
+-- stall 0: every partner frees its credits, 1: partner 1 holds its NP
+-- credits for ever, 2: partner 0 also holds its Cpl credits for ever
+ruleset stall: 0..2 do
   startstate "regions stopped"
     for i: port_t do
       port[i].ring_count := 0;
@@ -339,7 +343,8 @@ ruleset stall: boolean do
     for s: source_t do
       delivered[s] := 0;
     end;
-    np_stalled := stall;
+    np_stalled := stall >= 1;
+    cpl_stalled := stall = 2;
     quiet_edges := 0;
   endstartstate;
 end;
@@ -349,10 +354,15 @@ begin
   return np_stalled & t.kind = MRD & t.dest = 1;
 end;
 
+function StalledCpl(t: tlp_t): boolean;
+begin
+  return cpl_stalled & t.dest = 0;
+end;
+
 function AllSentExceptStalled(): boolean;
 begin
   return completions_left = 0
-    & !completion.valid
+    & (completion.valid -> StalledCpl(completion.tlp))
     & forall i: port_t do
         left[i] = 0
         & !unseen[i].valid
@@ -434,6 +444,7 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
     next_xbar: xbar_region_t;
     asks: array [source_t] of boolean;            -- request on the crossbar input
     asked: array [source_t] of tlp_t;
+    can_win: array [source_t] of boolean;        -- some egress would grant it now
     granted: array [source_t] of boolean;
     pick_config: boolean;
     winner: source_t;
@@ -448,8 +459,9 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
   begin
     -- PROGRESS
     -- Once the outside is quiet the block has no choices left, so every TLP
-    -- but a stalled NP must leave within QUIET_LIMIT cycles. This stands in
-    -- for a liveness property, which the checker proves too slowly here.
+    -- but a stalled NP or completion must leave within QUIET_LIMIT cycles.
+    -- This stands in for a liveness property, which the checker proves too
+    -- slowly here.
     if Quiet() & !AllSentExceptStalled() then
       assert quiet_edges + 1 < QUIET_LIMIT "TLPs stuck with the outside quiet";
       quiet_edges := quiet_edges + 1;
@@ -488,14 +500,33 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
       asked[CONFIG] := completion.tlp;
     end;
 
-    -- Ingress 0 and the configuration unit share crossbar input 0.
-    pick_config := asks[CONFIG] & (!asks[0] | xbar.config_first);
+    -- The duplicate enables qualify every grant: the crossbar region and the
+    -- source port region must be clocked at this edge.
+    for s: source_t do
+      can_win[s] := false;
+      if asks[s] then
+        if s = CONFIG then
+          input := 0;
+        else
+          input := s;
+        end;
+        t := asked[s];
+        can_win[s] := !xbar.input_busy[input]
+                      & !xbar.egress_busy[t.dest]
+                      & CreditOk(t.dest, xbar.avail[t.dest], t.kind)
+                      & en_xbar
+                      & (s = CONFIG | en_port[input]);
+      end;
+    end;
+
+    -- Ingress 0 and the configuration unit share crossbar input 0. Only a
+    -- requester that can win is chosen, so one that cannot never hides the
+    -- other.
+    pick_config := can_win[CONFIG] & (xbar.config_first | !can_win[0]);
 
     next_xbar.first := xbar.first;
 
     -- EGRESS ALLOCATORS
-    -- The duplicate enables qualify every grant: the crossbar region and the
-    -- source port region must be clocked at this edge.
     for e: port_t do
       found := false;
       for n: port_t do
@@ -506,17 +537,10 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
           else
             winner := input;
           end;
-          if asks[winner] then
-            if asked[winner].dest = e
-               & !xbar.input_busy[input]
-               & !xbar.egress_busy[e]
-               & CreditOk(xbar.avail[e], asked[winner].kind)
-               & en_xbar
-               & (winner = CONFIG | en_port[input]) then
-              found := true;
-              granted[winner] := true;
-              next_xbar.first[e] := (input + 1) % PORTS;
-            end;
+          if can_win[winner] & asked[winner].dest = e then
+            found := true;
+            granted[winner] := true;
+            next_xbar.first[e] := (input + 1) % PORTS;
           end;
         end;
       end;
@@ -566,10 +590,9 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
       end;
     end;
 
+    -- The turn passes on grants alone.
     if granted[0] | granted[CONFIG] then
       next_xbar.config_first := !pick_config;
-    elsif asks[0] & asks[CONFIG] then
-      next_xbar.config_first := !xbar.config_first;
     else
       next_xbar.config_first := xbar.config_first;
     end;
