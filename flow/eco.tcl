@@ -86,10 +86,11 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     if {$setup < 0 || $hold < 0} {
       set round_met 0
     }
-    # Release 2.0's local gates over the clock slew limit (ECO_GATE_SLEW) count as a miss too.
+    # Local gates and register clock pins over their clock slew limits (ECO_GATE_SLEW, ECO_PIN_SLEW)
+    # count as a miss too, and so do the cells that ECO_MOVES moves.
     set split 0
     if {[regexp {split (\d+)} $status -> split] && $split > 0} {
-      puts "ECO round $round, $mode: $split local gates over the clock slew limit[expr {$check_only ? {} : {, split}}]"
+      puts "ECO round $round, $mode: $split local gates or register clock pins over their clock slew limits, or cells moved[expr {$check_only ? {} : {, changed}}]"
       set round_met 0
     }
     if {$cells > 0} {
@@ -98,10 +99,10 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
       incr total_added $added
       incr total_resized $resized
     }
-    # A session that splits gates repairs no timing (EST-0104 on the new clock nets), so a second
-    # functional session repairs it on the split database, with the clones' nets on their global
-    # routes, as the shift session reads them. Run L6 left setup at -11.9 ps through four rounds
-    # that each split a gate and so never repaired it.
+    # A session that splits gates, moves clock pins or moves cells repairs no timing (EST-0104 on the
+    # new clock nets), so a second functional session repairs it on the changed database, with the
+    # changed nets on their global routes, as the shift session reads them. Run L6 left setup at
+    # -11.9 ps through four rounds that each split a gate and so never repaired it.
     if {$split > 0 && !$check_only} {
       set name round${round}_${mode}_repair
       session ${name}_extract flow/eco_extract.tcl [list ECO_INPUT $database ECO_SPEF $work/$name.spef]
@@ -115,7 +116,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
         puts "FAIL ECO round $round, $mode: unreadable status $work/$name.status"
         exit 1
       }
-      puts "ECO round $round, $mode after the split, before repair: setup WNS $setup ps, hold WNS $hold ps; $added cells added, $resized resized"
+      puts "ECO round $round, $mode after the changes, before repair: setup WNS $setup ps, hold WNS $hold ps; $added cells added, $resized resized"
       if {$cells > 0} {
         set database $work/$name.odb
         incr changed $cells

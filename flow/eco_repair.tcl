@@ -111,10 +111,114 @@ if {$split_limit ne ""} {
   }
   utl::info FLW 892 [format "ECO round %s: %d local gates over the clock slew limit of %s ps at the typical corner, every clock pin at most %.1f ps there" \
     $round [llength $split_gates] $split_limit $worst_all]
-  puts $status "split [llength $split_gates]"
 }
 
-if {$setup_wns >= $setup_floor && $hold_wns >= $hold_floor && [llength $split_gates] == 0} {
+# REGISTER CLOCK PINS' SLEW (release 1.0, with ECO_PIN_SLEW set)
+# The clock stage can hang a register on a leaf buffer far from it: in run F9 it left
+# g_port[1].u_ingress.req_class[1] 92 um from its leaf, at 71.5 ps of clock slew at TT in sign-off,
+# against 60 ps. In the functional session of each repair round, every register clock pin over
+# ECO_PIN_SLEW (ps, at the typical corner) that a leaf buffer of the clock stage drives is moved to the
+# leaf of the same tree whose buffer stands nearest, and the next round judges it on its routed wire.
+set pin_limit [expr {[info exists ::env(ECO_PIN_SLEW)] && $::env(ECO_PIN_SLEW) ne "" && $mode eq "func" &&
+  ![info exists ::env(ECO_SPLIT_OFF)] ? $::env(ECO_PIN_SLEW) : ""}]
+set rehung {}
+set rehung_nets {}
+if {$pin_limit ne ""} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> root]} {
+      dict lappend leaves $root $inst
+    }
+  }
+  set worst_all 0.0
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 896 "ECO round $round: no timing pin for [$inst getName]/CLK"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $pin_limit} continue
+    set slew [typical_slew $pin]
+    if {$slew > $worst_all} {
+      set worst_all $slew
+    }
+    if {$slew <= $pin_limit} continue
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 904 "ECO round $round: no driver on the clock net of [$inst getName]"
+    }
+    set driver_name [[$driver getInst] getName]
+    # A local gate's pins are the gate split's.
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    if {![regexp {^clkbuf_leaf_\d+_(.*)$} $driver_name -> root]} {
+      utl::warn FLW 897 [format "ECO round %s: clock pin %s/CLK at %.1f ps at the typical corner, driven by %s, which is no leaf buffer" \
+        $round [$inst getName] $slew $driver_name]
+      lappend rehung $inst
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set distance 0
+    foreach leaf [dict get $leaves $root] {
+      if {[$leaf getName] eq $driver_name} continue
+      lassign [$leaf getLocation] lx ly
+      set d [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $d < $distance} {
+        set nearest $leaf
+        set distance $d
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 898 "ECO round $round: no other leaf of $root for [$inst getName]"
+    }
+    lappend rehung_nets $net
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm Y] getNet]
+    lappend rehung $inst
+    utl::info FLW 899 [format "ECO round %s: %s/CLK at %.1f ps at the typical corner moved from %s to %s, %.1f um away" \
+      $round [$inst getName] $slew $driver_name [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  utl::info FLW 900 [format "ECO round %s: %d register clock pins over the clock slew limit of %s ps at the typical corner, the worst at %.1f ps there" \
+    $round [llength $rehung] $pin_limit $worst_all]
+}
+
+# SUPPLY HOT SPOTS (release 1.0, with ECO_MOVES set)
+# Cells named in the file ECO_MOVES (instance, x and y in um) are moved to that place in the
+# functional session of the first round, and legalized there with the other changed cells.
+set moved {}
+if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) ne "" && $mode eq "func" && $round == 1 &&
+    ![info exists ::env(ECO_SPLIT_OFF)] && ![info exists ::env(ECO_CHECK_ONLY)]} {
+  set channel [open $::env(ECO_MOVES)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    # The names keep their escaped brackets, as the database holds them.
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] != 3 || ![string is double -strict [lindex $words 1]] ||
+        ![string is double -strict [lindex $words 2]]} {
+      utl::error FLW 901 "ECO: unreadable line in $::env(ECO_MOVES): $line"
+    }
+    lassign $words name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 902 "ECO: no instance $name, which $::env(ECO_MOVES) moves"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+    utl::info FLW 903 "ECO round $round: $name moved to ($x, $y) um"
+  }
+  close $channel
+}
+if {$split_limit ne "" || $pin_limit ne "" || [llength $moved]} {
+  puts $status "split [expr {[llength $split_gates] + [llength $rehung] + [llength $moved]}]"
+}
+
+if {$setup_wns >= $setup_floor && $hold_wns >= $hold_floor && [llength $split_gates] == 0 && [llength $rehung] == 0 &&
+    [llength $moved] == 0} {
   puts $status "changed 0 added 0 resized 0"
   close $status
   utl::info FLW 860 "ECO round $round, $mode: setup and hold met at every corner, no change"
@@ -192,7 +296,7 @@ foreach gate $split_gates {
 # cell, and the routes of the rest are kept.
 # A session that split gates repairs no timing: the estimator stops on the new clock nets
 # (EST-0104, inconsistent parasitics state), and the next round judges them on their routed wires.
-if {$split_count == 0} {
+if {$split_count == 0 && [llength $rehung] == 0 && [llength $moved] == 0} {
   if {$mode eq "func" && $setup_wns < $setup_floor} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   }
@@ -211,7 +315,7 @@ foreach inst [$block getInsts] {
     lappend resized $inst
   }
 }
-set changed [lsort -unique [concat $added $resized $split_gates]]
+set changed [lsort -unique [concat $added $resized $split_gates $rehung $moved]]
 
 # LEGALIZE THE CHANGED CELLS ONLY
 # Every other placed cell is locked while the placer runs, so that no routed cell moves.
@@ -242,6 +346,9 @@ foreach inst $changed {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     dict set nets [$net getName] $net
   }
+}
+foreach net $rehung_nets {
+  dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
   set wire [$net getWire]

@@ -223,11 +223,16 @@ ECO_ENV = env ECO_INPUT=$(FLOW_RESULTS)/$(ECO_SOURCE).odb OPENROAD=$(OPENROAD) F
 	FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(DONT_USE)" \
 	ECO_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')"
 
+# Register clock pins over ECO_PIN_SLEW (ps at TT) are moved to the nearest leaf of their tree, 5 ps
+# under sign-off's limit, and the cells of ECO_MOVES are moved before the first repair.
+ECO_PIN_SLEW ?= 55
+ECO_MOVES ?= flow/eco_moves.txt
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/$(ECO_SOURCE).odb $(ECO_TCL) flow/corners.tcl constraints/func.sdc \
-		constraints/crossings.sdc constraints/shift.sdc
+		constraints/crossings.sdc constraints/shift.sdc $(ECO_MOVES)
 	rm -rf $(BUILD)/eco
 	$(ECO_ENV) ECO_OUTPUT=$@ ECO_WORK=$(BUILD)/eco ECO_REPORTS=$(BUILD)/reports ECO_ROUNDS=$(ECO_ROUNDS) \
-		tclsh flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
+		ECO_PIN_SLEW=$(ECO_PIN_SLEW) ECO_MOVES=$(ECO_MOVES) tclsh flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
 	@grep "^ECO round\|^PASS" $(BUILD)/eco.log
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 

@@ -16,7 +16,7 @@ LP_BASE_STAT = build/flow/reports/asap7/gwadar_swdp/base/synth_stat.txt
 LP_VARS = FLOW_VARIANT=lp BUILD=$(LP_BUILD) FLOW_CONFIG=flow/config_lp.mk CTS_SCRIPT=flow/cts_lp.tcl \
 	FLOORPLAN_STAT=$(LP_BASE_STAT) FLOORPLAN_INPUTS=$(LP_BASE_STAT) SYNTH_INPUTS="flow/synth_lp.tcl flow/lp_gates.txt" \
 	HANDOFF=build/handoff_lp HANDOFF_WORK=$(LP_BUILD)/handoff EARLY_CONFIG=signoff/gwadar_swdp_lp.toml ECO_SOURCE=5_2_slew \
-	ECO_GATE_SLEW=$(ECO_GATE_SLEW) ECO_ROUNDS=$(LP_ECO_ROUNDS)
+	ECO_GATE_SLEW=$(ECO_GATE_SLEW) ECO_ROUNDS=$(LP_ECO_ROUNDS) ECO_MOVES=
 LP = $(MAKE) --no-print-directory $(LP_VARS)
 
 .PHONY: lp-census ci-lp
