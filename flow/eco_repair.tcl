@@ -185,9 +185,10 @@ if {$pin_limit ne ""} {
     $round [llength $rehung] $pin_limit $worst_all]
 }
 
-# SUPPLY HOT SPOTS (release 1.0, with ECO_MOVES set)
-# Cells named in the file ECO_MOVES (instance, x and y in um) are moved to that place in the
-# functional session of the first round, and legalized there with the other changed cells.
+# NAMED CELL CHANGES (release 1.0, with ECO_MOVES set)
+# Each line of the file ECO_MOVES names a cell and either its new place (x and y in um) or its new
+# master. They are applied in the functional session of the first round, and the cells are legalized
+# there with the other changed cells.
 set moved {}
 if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) ne "" && $mode eq "func" && $round == 1 &&
     ![info exists ::env(ECO_SPLIT_OFF)] && ![info exists ::env(ECO_CHECK_ONLY)]} {
@@ -196,20 +197,26 @@ if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) ne "" && $mode eq "func"
     if {[regexp {^\s*(#|$)} $line]} continue
     # The names keep their escaped brackets, as the database holds them.
     set words [regexp -all -inline {\S+} $line]
-    if {[llength $words] != 3 || ![string is double -strict [lindex $words 1]] ||
-        ![string is double -strict [lindex $words 2]]} {
-      utl::error FLW 901 "ECO: unreadable line in $::env(ECO_MOVES): $line"
-    }
-    lassign $words name x y
+    set name [lindex $words 0]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      utl::error FLW 902 "ECO: no instance $name, which $::env(ECO_MOVES) moves"
+      utl::error FLW 902 "ECO: no instance $name, which $::env(ECO_MOVES) names"
     }
-    set dbu [$block getDbUnitsPerMicron]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
+    if {[llength $words] == 3 && [string is double -strict [lindex $words 1]] &&
+        [string is double -strict [lindex $words 2]]} {
+      lassign $words name x y
+      set dbu [$block getDbUnitsPerMicron]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      utl::info FLW 903 "ECO round $round: $name moved to ($x, $y) um"
+    } elseif {[llength $words] == 2 && [set master [[ord::get_db] findMaster [lindex $words 1]]] ne "NULL"} {
+      set old_master [[$inst getMaster] getName]
+      $inst swapMaster $master
+      utl::info FLW 905 "ECO round $round: $name from $old_master to [$master getName]"
+    } else {
+      utl::error FLW 901 "ECO: unreadable line in $::env(ECO_MOVES): $line"
+    }
     lappend moved $inst
-    utl::info FLW 903 "ECO round $round: $name moved to ($x, $y) um"
   }
   close $channel
 }
