@@ -369,3 +369,58 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - -
      - -
      - low_power.rst
+   * - F8
+     - ``make handoff`` in a clean clone of 8cdcd08 (12 threads): the RTL mends and the keep-out centred on the die
+     - stopped in the clock stage: the outline for 52% was 204.120 x 145.800 um, over the 29,600 um2 limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 92,821 (synthesis)
+     -
+     - mended_layout.rst
+   * - F9
+     - ``make handoff`` in a clean clone of 79edf6b (12 threads), later commits pulled without a change to a flow input; sign-off at 40d6710 (8 jobs)
+     - GDS, views, full sign-off run: SIGNOFF FAIL, ir (2.37% on VSS) and clocks (71.5 ps at TT on one register clock pin)
+     - 5.82 (func SS)
+     - 0.0
+     - 0.11 (shift FF)
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 101,346
+     - 13,918
+     - mended_layout.rst
+   * - F10
+     - F9's clone and detailed route through the ECO stage of 213b8e0 (12 threads); sign-off at 7589eed (8 jobs)
+     - GDS, views, full sign-off run: SIGNOFF FAIL, electrical only (320.3 ps at FF, at most 320)
+     - 4.64 (func SS)
+     - 0.0
+     - 1.10 (shift FF)
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 101,456
+     - 13,926
+     - mended_layout.rst
+   * - X3
+     - capture ECO on F9's final database, in F9's clone at 40d6710 (6 threads); sign-off at bd12521
+     - capture ECO (no change), finish, GDS, views; sign-off stopped after 17 passing checks, frozen and slack among them
+     - 5.82 (func SS); capture +763
+     - 0.0
+     - 0.08 (capture and shift, ECO's view)
+     - 0
+     - -
+     - 101,346
+     - 13,918
+     - mended_layout.rst
+   * - X4
+     - capture ECO on F10's final database, in F9's clone at 7589eed (4 threads)
+     - capture ECO (no change), finish, GDS, views; no sign-off run
+     - 4.64 (func SS); capture +763
+     - 0.0
+     - 1.10 (capture and shift, ECO's view)
+     - 0
+     - -
+     - 101,456
+     - 13,926
+     - mended_layout.rst

@@ -4,66 +4,59 @@ Gwadar-SWDP is the cut-through datapath of a 16-lane, four-port PCIe Gen5 switch
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run F6, the database of both releases, with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin down M7 to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run P3 are doc/images/placement.png and density.png.
+The picture is the routed layout of run F10, release 1.0's latest database, with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin down M7 to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run F9 (F10 shares its placement) are doc/images/placement.png and density.png.
 
 ## Status
 
-Releases 1.0 and 1.1 are open, with a new layout from synthesis under way (run F8). Four RTL mends (the RTL freeze table below) and the keep-out's move to the place that the requirements give, measured from the block's outline (commit 8cdcd08), change every stage from synthesis on, so both releases are laid out, ECO'd and signed off again. Until then the figures in this section and its tables are those of the last signed-off layout, runs F7 and X2 at commit 49f5c74, which predates the mends, and the views in `handoff/` and `handoff/capture/` are that layout's.
+Releases 1.0 and 1.1 are open. Four RTL mends (the RTL freeze table below) and the keep-out's move to the place that the requirements give, measured from the block's outline (commit 8cdcd08), changed every stage from synthesis on, so release 1.0 was laid out again from the sources (runs F9 and F10, runs/mended_layout.rst). Its last sign-off run, on F10's database at commit 7589eed, ended `SIGNOFF FAIL gwadar_swdp (not signed off): 28 passed; failed: electrical`: two pins of one net read 320.3 ps of slew at FF, where the limit is 320 ps. Every other check passed, and so did every own check. The ECO stage now also resizes that net's driver (commit 43e9c3b), and run F11 takes F9's detailed route through it; until a run passes, the figures below are F10's, and the views in `handoff/` are F10's.
 
-Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is deferred and not signed off. Its database (run L5, and the later runs L6 and L7 of its ECO stage) predates the RTL mends and the keep-out's move. Its flow shares the RTL and the floorplan, and CI still builds it through global placement.
+Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. Its capture ECO (`make capture-eco`) ran again on F10's database (run X4) and, as on every earlier database, found capture, `func` and `shift` met at SS, TT and FF before any repair, so it added and resized no cell. Its sign-off waits for release 1.0's, because the ECO runs on release 1.0's final database; the views in `handoff/capture/` are those of run X3, on F9's database. Run X3's sign-off passed 17 checks, `frozen` and `slack` (capture among its 54 items) included, before it was stopped when F9's misses were found.
 
-Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. The capture ECO (`make capture-eco`) judged capture, `func` and `shift` at SS, TT and FF on 1.0's routed database and found every mode met before any repair, so it added and resized no cell (runs/capture.rst): 1.0's hold repair in `shift` had already mended every short path of capture, which runs on the same clock network. Both releases were signed off at commit 49f5c74 in one clone:
+Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is deferred and not signed off. Its database (run L5, and the later runs L6 and L7 of its ECO stage) predates the RTL mends and the keep-out's move. Its flow shares the RTL, the floorplan and the ECO stage, and CI still builds it through global placement.
 
-- Run F7 was `make signoff` in a clean clone of bd4be89, release 1.0's last commit, from synthesis to the GDS in 3 h 22 min at 12 threads. Its final database equals F6's byte for byte. The clone was then brought forward to 49f5c74, which changes no input of any stage up to the GDS, and `make signoff` there built 1.0's views and ran its sign-off: `SIGNOFF PASS gwadar_swdp: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with every own check passing.
-- Run X2, beside it in the same clone, was `make signoff-capture`: the capture ECO on F7's final database, its views and its sign-off, `SIGNOFF PASS gwadar_swdp_capture: 30 passed; not applicable: antenna, levels, faults, record`, with `frozen` passing (0 changes in logic, placement, clock tree, pins, pin order and outline) and capture, `func` and `shift` timed at SS, TT and FF. Every own check passed on the ECO's database.
-
-Release 1.0 is the database of run F6 (F7 repeated it), and its views are in `handoff/`. Release 1.1 is the database of run X2 (run X1 made the same one), and its views are in `handoff/capture/`. The open items that sign-off lists now stand in tb/pending, one list for every release.
-
-What release 1.1 adds to 1.0:
-
-- capture mode (`test_mode` 1, `scan_en` 0) in the interface note (section Test modes) and the integration note, with `constraints/capture.sdc`, reviewed case by case (doc/design_review.rst, DR-23 to DR-43);
-- the capture ECO in `eco/`, its own sign-off configuration `signoff/gwadar_swdp_capture.toml` with a `[frozen]` table on 1.0's final database, and its views in `handoff/capture/`;
-- the keep-out cut out of the abstract's obstructions on the cell layers and M1 to M5, in both releases' LEF, with `make keepout-check`;
-- CI's early check of the capture constraints, and `make scan-enable-delay`.
+The releases signed off before the mends were 1.0 (run F6, repeated by F7) and 1.1 (run X2), both at commit 49f5c74 (runs/capture.rst). Their layouts are superseded, because the RTL and the keep-out's place changed.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, F7 (49f5c74) |
+| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, F10 (7589eed) |
 | cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | same |
-| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 86.7%, 95% | sign-off mutants check, F7 |
-| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F7 |
-| setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +5.0 ps (`func` SS), hold +5.2 ps (`shift` FF) | sign-off slack check, F7 |
-| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | hold +5.2 ps at FF (+9.9 ps at SS and TT), setup +793 ps (the reset bound); the crossings kept their full checks | capture sign-off slack check, X2 (49f5c74) |
-| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass; 0 cells added, 0 resized, in 0 repair rounds | capture sign-off frozen check, X2 |
-| each `txP_ready` path at SS | +9.7 to +17.6 ps over the four ports (port 3: +12.7 ps) | F6, `make ready-slack` on sign-off's SS extraction (F7 has the same database) |
-| port registers near their clock's mean (the command's rule) | pass; at most 20.4 ps from the mean | sign-off clocks check; trunk report, F7 |
-| routing on M1 to M7, no router marker, DRC, LVS | nothing above M7, 0 router markers, 0 DRC markers in the 63 windows drawn, LVS clean | sign-off routing, drc and lvs checks, F7 |
-| static IR drop at most 2% per rail, 3 mW per SRAM | 1.88% VDD, 1.39% VSS at 113.6 mW | sign-off ir check, F7 |
-| slew and capacitance limits, a buffer at every port | pass | sign-off electrical check, F7 |
-| netlist equal to the RTL | pass (6 of 46,816 points on random cycles) | sign-off rtl check, F7 |
-| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 139.8 to 140.0 ps at SS, within 0.2 ps | F7, trunk report (handoff/gwadar_swdp_trunk.txt) |
-| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 294.5 to 330.9 / 36.4 ps, receive clocks at most 189.7 / 23.8 ps at SS; at FF 217.2 / 37.8 ps | same report |
-| the same for `scan_clk` in `shift` | 305.1 to 342.3 / 37.2 ps at SS, 173.0 to 222.3 / 49.3 ps at FF | same report |
-| at least 80% of `clk_core` flops behind a regional gate | 89.6% (10,637 of 11,870) | F7, final database |
-| SLVT at most 35% of cells | 8.2% of 99,158 cells | F7, final database |
-| scan shift through every chain, no control output unknown after reset | pass (14,938 flops, 8 chains), pass (24 of 24 outputs known) | F7, final netlist |
-| timing models within 2 ps of flat timing (own check) | pass, 0 of 96 group figures over; clock-to-output within 0.30 ps | F7, `make model-check` |
-| the keep-out free of cells and of M1 to M5, and open in the abstract there | pass: no shape on the device layers, M1 to M5 or V0 to V4 inside it; the abstract's hole equals the placement blockage | `make keepout-check`, F7 and X2 |
-| outline 1.4:1 at 52% starting utilization, die at most 29,600 um2 | 201.20 x 143.10 um core, die 203.36 x 145.26 um (29,541 um2, 1.400:1) | F7 |
-| about 92,000 synthesized cells (the specification's 46,000 corrected at the first synthesis) | 91,659 synthesized; 99,158 after routing | F7 |
-| protocol models finish without error in five minutes | 105 s and 92 s, no error | runs/model_checking.rst |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 90%, 95% | sign-off mutants check, F10 |
+| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F10 |
+| setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +4.64 ps (`func` SS), hold +1.10 ps (`shift` FF); 36 of 36 items | sign-off slack check, F10 |
+| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | capture ECO on F10: setup +763 ps, hold +1.10 ps, with no repair; not yet signed off on F10 (X3 on F9: 54 of 54 items) | capture ECO, X4; capture sign-off slack check, X3 |
+| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | 0 cells added, 0 resized (X4); `frozen` passed on F9's database (X3) | X4, X3 |
+| slew and capacitance limits, a buffer at every port | **fail**: 320.3 and 320.2 ps at FF (at most 320) on two pins of net12629; 11 of 13 items | sign-off electrical check, F10 |
+| clock slew at most 60 ps at TT on the register clock pins | 37.9 ps | sign-off clocks check, F10 |
+| port registers near their clock's mean (the command's rule) | pass; at most 26.5 ps from the mean in `clk_core` | sign-off clocks check, F10 |
+| routing on M1 to M7, no router marker, DRC, LVS | nothing above M7, 0 router markers, 0 DRC markers in the 63 windows drawn, LVS clean | sign-off routing, drc and lvs checks, F10 |
+| static IR drop at most 2% per rail, 3 mW per SRAM | 1.26% VDD, 1.38% VSS at 114.3 mW | sign-off ir check, F10 |
+| netlist equal to the RTL | pass (6 of 46,879 points on random cycles) | sign-off rtl check, F10 |
+| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 135.9 to 136.0 ps at SS, within 0.2 ps | F10, trunk report (handoff/gwadar_swdp_trunk.txt) |
+| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 279.4 to 326.6 / 47.2 ps, receive clocks at most 179.2 / 25.9 ps at SS; at FF 216.8 / 45.9 ps | same report |
+| the same for `scan_clk` in `shift` | 290.2 to 338.2 / 48.0 ps at SS, 168.1 to 222.1 / 54.0 ps at FF | same report |
+| at least 80% of `clk_core` flops behind a regional gate | 89.5% (10,637 of 11,891) | F10, `make gated-share` |
+| SLVT at most 35% of cells | 8.7% of 101,456 cells | F10, `make cell-mix` |
+| scan shift through every chain, no control output unknown after reset | pass (14,959 flops, 8 chains), pass (24 of 24 outputs known) | F10, final netlist |
+| timing models within 2 ps of flat timing (own check) | pass, 0 of 96 group figures over | F10, `make model-check` |
+| the keep-out centred 40% of the block's width from its west edge and 35% of its height from its south edge | x 74.346 to 88.346 um, y 43.841 to 57.841 um, centre (81.346, 50.841) um of the 203.364 x 145.260 um outline | floorplan check, F9 (8cdcd08 on) |
+| the keep-out free of cells and of M1 to M5, and open in the abstract there | pass: no shape on the device layers, M1 to M5 or V0 to V4 inside it; the abstract's hole equals the placement blockage | `make keepout-check`, F10 |
+| outline 1.4:1 at 52% starting utilization, die at most 29,600 um2 | 201.204 x 143.100 um core, die 203.364 x 145.260 um (29,541 um2, 1.400:1); 52.4% at floorplan, since 52% would give 29,761 um2 | F9 |
+| about 92,000 synthesized cells (the specification's 46,000 corrected at the first synthesis) | 92,821 synthesized; 101,456 after routing | F9, F10 |
+| protocol models finish without error in five minutes | 119 s and 121 s, no error | model/murphi/README.rst (f569185) |
 
 The cell count is twice the requirements' estimate. The first synthesis showed 15,500 flip-flops. The plan's estimate counted about 5,700 core flip-flops and left out the holding entries and the receive side, and most of the difference is in the 4-beat holding entries, the header slots and the skid buffers that the specification needs (runs/first_synthesis.rst). `DESC_ENTRIES` is therefore 7, the smallest count that keeps full rate at 64-byte payloads. The locked size setting is 92,000 cells.
 
-The ir check draws about 8.4 mW for each SRAM, its Liberty's 5.4 mW and the locked 3 mW added to it, where the requirement assumes 3 mW. The check is therefore stricter than the requirement (runs/second_pass.rst). The block's 1.88% on VDD leaves 0.12% of the 2% limit for the levels above it, if the limit is taken for the whole hierarchy; the specification does not split it (doc/integration.rst).
+The ir check draws about 8.4 mW for each SRAM, its Liberty's 5.4 mW and the locked 3 mW added to it, where the requirement assumes 3 mW. The check is therefore stricter than the requirement (runs/second_pass.rst).
 
 The SRAM views are typical only, so every figure on a path through an SRAM is an estimate.
 
 Flat timing across a hierarchy does not apply: the design is one flat level.
 
-CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of commit 49f5c74 passed in 23 min 2 s on an otherwise idle machine, against the 20-minute aim (release 1.0's took 20 min 26 s); a clean clone of 391e9c5 took 32 min 54 s while run F7's detailed route and a capture sign-off run shared the machine. Global placement alone takes 12 to 13 minutes of its critical path, and the placement settings that would shorten it change the placement.
+CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of 213b8e0 passed in 14 min 35 s while run F10's ECO stage shared the machine.
 
 ## Release 2.0
+
+Release 2.0 is deferred. Everything in this section describes its runs L2 to L7, which ran on the RTL before the mends of commit 6333f55 and with the keep-out 0.216 um east and 0.324 um north of its place now. Its `[frozen]` table compares it with release 1.0's final database, which the mends have since replaced, so a new run of it also needs the new outline's keep-out and pins.
 
 Release 1.0 draws 113.57 mW on the sustained workload, 66.81 mW of it in the eight SRAMs and 46.76 mW in the logic and its clocks (sign-off power check, run F7). Most of its 14,938 flops hold on most cycles behind a 2:1 hold multiplexer. Release 2.0 clocks the registers that load rarely through 194 local gates, one for every group of eight or more flops that shares a clock and a load enable and loads on at most half of the workload's cycles. A census of the load enables on the workload chose the 86 registers of `flow/lp_gates.txt` (10,481 flops, shut on 98.7% of their edges). The specification's section on local clock gates gives the plan, the census and the clock structure, and runs/low_power.rst the runs. The gating plan was reviewed case by case before the trees were built (doc/design_review.rst, DR-44 to DR-49). Its goal, written into `signoff/gwadar_swdp_lp.toml`, is `power_mw - macro_power_mw` at most 37.408 mW, 80% of release 1.0's figure. It keeps release 1.0's die, pins, pin order, outline and targets, which its `[frozen]` table checks against release 1.0's final database.
 
@@ -100,7 +93,7 @@ The layout and clock-net pictures of release 2.0 are those of run L5's final dat
 
 Where the gated groups arrive was the revision's main risk, and L2 confirmed it: with the tree builder's trees below the gates, a gated group came 35 to 50 ps after release 1.0's latest flops. Fourteen structures of the clock stage were tried on one placement (runs/low_power.rst, Clock stage trials). The clock stage now used (C14, and C15, which adds the rehang below) lets each gate drive its flops itself from their middle, with no tree below it, and gives parts of more than 24 flops the strongest gate; on the clock stage's own database (run L4) it met insertion and skew in `func`, and missed `scan_clk` insertion in `shift` by 8 ps there. The tree builder left a few gates' clock pins unconnected on that structure (13 in run L3, which was stopped); the clock stage now hangs such a gate on its feed tree's nearest net, and stops if it cannot. Run L5 took this clock stage (C15) to sign-off: insertion, skew and the port registers' skew were met in every domain and mode, but the 16 gates that drive 12 to 44 flops each left 176 of those flops' clock pins over the 60 ps clock slew limit at TT, which no step of the flow judges. ICGx8DC, the kit's strongest gate, already drives the largest of them, so the fix is a second gate. The ECO stage now takes it (`flow/eco_repair.tcl`, with `ECO_GATE_SLEW` = 60 ps at the slow corner, set for release 2.0 only): in each round's functional session it splits every local gate whose worst clock pin exceeds the limit on the routed extraction, halving its clock pins by location under a clone on the same clock, enable and test enable, and leaves that round's timing repair to the next round (4 rounds for release 2.0). A trial of the step outside the flow, on L5's last routed ECO database, split 58 gates, routed the changes with no violation, and left no register clock pin over 60 ps at TT (worst 53.1 ps), with setup at +1.71 ps and hold at -27.63 ps for the next round to repair (runs/low_power.rst, Clock slew repair in the ECO stage). No run of the stage has reached sign-off.
 
-Release 1.0's final database was rebuilt from this checkout's shared flow byte for byte (runs B1 at ca5a83b, B2 at db794c8 and B3 at b36ac78, after the ECO scripts took the gate split: sha256 d0edc97e..., F6's), so the files that release 2.0 touched leave release 1.0's stages as they were.
+Before the mends, release 1.0's final database was rebuilt from the shared flow byte for byte (runs B1 at ca5a83b, B2 at db794c8 and B3 at b36ac78, after the ECO scripts took the gate split: sha256 d0edc97e..., F6's), so the files that release 2.0 touched leave release 1.0's stages as they were.
 
 `make signoff-lp` runs the revision's flow (`make lp-TARGET` runs any flow target for it, in `build/lp`), its views in `build/handoff_lp`, its sign-off and its own checks. Releases 1.0 and 1.1 stay `make signoff` and `make signoff-capture`. Their stage scripts were touched only where a local gate would be taken for a regional one, and for the ECO stage's gate split: the clock trunk and the clock trim take the regional gates by name, the trim's tree walk passes through local gates, and the ECO scripts split gates only with `ECO_GATE_SLEW` set, which release 1.0's rule leaves unset. Run B1 rebuilt release 1.0's final database byte for byte with the first two; the ECO scripts were touched after runs B1 and B2. runs/low_power.rst (Files of the revision) lists every file added and touched since release 1.1's sign-off commit.
 
@@ -124,18 +117,20 @@ Changes after the freeze:
 
 tb/pending holds the open items of the sign-off command, one list for all releases. Still open:
 
-- Release 2.0 is not signed off (above). Run L5's sign-off failed only the clock slew limit at TT (86.1 ps, at most 60, on 176 flops' clock pins behind 16 local gates). The clock stage gives a gate with up to 44 flops no tree below it, and neither the clock stage nor the ECO stage looks at clock slew at TT; the ECO stage now splits such gates (Release 2.0, above), but no run of it has reached sign-off. Run L6 at c38304f showed that a limit judged at SS split marginal gates in every round and left setup unrepaired; run L7, with the gates judged at TT and a repair after each split, split no gate in its third round, but each routed round still read new misses before repair (round 3: setup -6.11 ps, hold -13.81 ps), whose cause was not found, and the session's end stopped it in its third round's routing (runs/low_power.rst).
-- The feed trees that drive the local gates' clock pins reach 130.8 ps of slew at TT (one BUFx24 with 14 gates), by a script run on L5's final database and sign-off's TT extraction, and 158.1 ps after the trial's gate split, which hangs the clones on the same feeds. Sign-off's clock slew bar (60 ps at TT in ASAP7) is defined for registers' clock pins, so nothing binds these; slow edges at the gates' clock pins add delay and spread at every corner, and the feeds were left as they are.
-- Run L5 is not one make command on one commit: its stages up to the detailed route ran at 8 threads in a clean clone of db794c8, the slew stage (added at fe4b928 and a94302c) and every later stage at 12 threads, and the sign-off at 917296b after the views were committed. None of those later commits changed an input of an earlier stage, but the routing stages' results depend on the thread count, so a clean checkout of one commit at one thread count has not yet been shown to give L5's database. Such a run takes about seven hours here, with release 1.0's final database built beside it. Run L6, `make handoff-lp` in a clean clone of c38304f at 12 threads, ran from synthesis to the ECO stage, and L7 took its database from the slew stage into the changed ECO stage at bce9603, which changes no earlier stage's input; the next such run (about seven hours, and four with L6's slew-stage database in place) is to be one commit from synthesis to sign-off. Run B3 rebuilt release 1.0's final database at b36ac78, with the gate split in the shared ECO scripts, byte for byte as B1 and B2 did.
-- The views in `handoff/lp/` are L5's. The `[[rebuilt]]` entries compare a run's built views with them, so the views of the run that is to pass are committed from its final database before its sign-off run, as L5's were.
-- The slew stage's margin of 20% was set from the one net seen in L2 and L5, not from a study of the estimate's error. Setup closed at +0.46 ps, against +5.0 ps in release 1.0: the ECO stage repairs any path under 3 ps, but its check after the last routing accepts any slack of 0 or more: the last round's repair estimated +6.2 ps, and its routed database read +0.46 ps.
-
+- Release 1.0 is not signed off. F10's sign-off failed only the electrical check, by 0.3 ps of slew at FF on two pins of net12629 (Status, above). The ECO stage resizes its driver since commit 43e9c3b, in run F11, which has not yet reached sign-off.
+- Release 1.1 has no sign-off run on release 1.0's current database. Run X4's ECO changed nothing there, and X3's sign-off on F9's database was stopped after 17 passing checks.
+- Hold closed at +1.10 ps (`shift` FF) in F10, against +5.23 ps in F6. The ECO stage repairs hold only below 0 and takes a repaired path 5 ps past it, so a path that the earlier stages left just above 0 stays there.
+- The ECO stage's named-cell list (`flow/eco_moves.txt`) names cells of F9's layout, chosen from F9's and F10's sign-off reports. A new layout needs a new list; the stage stops where a named cell is missing. The moves were judged only by the next sign-off run's ir check, not by a study of the grid. The grid itself leaves each SRAM pair's register channel one M5 strap pair, which the clock stage does not know.
+- The mended input 0 arbiter puts both requesters' credit checks in front of the choice for input 0. Before global route's repair the worst path at SS ended at the allocator's data credit flags (-60.6 ps), and F10's worst setup path runs from port 0's request class through the grant to port 1's done pointer (+4.64 ps).
+- The input 0 arbiter chooses between the requesters that could win some egress, before the egress's round robin. When the chosen one loses that round robin to another port, input 0 sends nothing in that cycle, although the other requester might have been granted. This costs one cycle and was found by reading the RTL; no test measures it.
+- A read longer than 1 DW with First DW BE 0000, which PCIe does not allow and the interface note does not define, gets a Byte Count computed with all four first bytes disabled. The tests avoid it.
+- Release 2.0 is deferred (above). Its last runs' open points stand as they were found: run L5's sign-off failed only the clock slew limit at TT (86.1 ps on 176 flops' clock pins behind 16 local gates); run L7's ECO rounds read new misses after each routing, whose cause was not found; the feed trees of the local gates reach 130.8 ps of slew at TT, which no limit binds; the slew stage's 20% margin was set from one net; run L5 is not one make command on one commit; and the views in `handoff/lp/` are L5's (runs/low_power.rst).
 - No simulation exercises the capture protocol (DR-43 in doc/design_review.rst). Its gate, reset and SRAM cases rest on the interface note and on timing.
-- The capture ECO's repair, incremental route and fill around new cells were not exercised, because nothing in capture needed repair. They are the flow's own ECO steps, which F4 to F7 ran.
-- The drc check draws 63 of the die's 315 windows in each run. Runs F3 (twice, with another seed), F5, F6 and the capture runs found no marker in theirs; the other windows were not drawn.
+- The capture ECO's repair, incremental route and fill around new cells were not exercised, because nothing in capture needed repair in any run. They are the flow's own ECO steps, which F4 to F7 and F10 ran.
+- The drc check draws 63 of the die's 315 windows in each run. Runs F3 (twice, with another seed), F5, F6, F9, F10 and the capture runs found no marker in theirs; the other windows were not drawn.
 - The port budgets count from a reference register chosen at the clock's mean arrival, and a small change moves that choice: the 13 resized cells of F6 moved the `clk_core` reference from a port 1 register at 339.7 ps to a credit-input register at 336.8 ps, and every `txP_ready` figure by 2.8 ps. The ECO stage's floor of 3 ps covers one such step.
-- The ECO stage's router stopped on `DRT-1231` at an unchanged scan flop's `SE` pin in F4, F5, F6 and F7, in L5's ECO stage, and in the trial of the gate split. Routing that net again from new guides served each time; why the pin lost its access was not found. The capture ECO routed nothing and did not meet it.
-- In the clock trim the SRAM clock pins stay 3.8 to 14.9 ps after the middle of their trees' registers, because their buffers are already the fastest flavour, and the scan feeds of ports 1 to 3 end 2.8 to 7.6 ps short of their targets; both leave insertion and skew inside the targets.
+- The ECO stage's router stopped on `DRT-1231` at a pin of an unchanged flop in F4 to F7 (a scan flop's `SE` pin), in L5's ECO stage, in the trial of the gate split and in F10 (the `D` pin of `g_port[0].u_ingress.req_dest[2]`), but not in F9. Routing that net again from new guides served each time; why the pin lost its access was not found.
+- In F6's clock trim the SRAM clock pins stayed 3.8 to 14.9 ps after the middle of their trees' registers, because their buffers are already the fastest flavour, and the scan feeds of ports 1 to 3 ended 2.8 to 7.6 ps short of their targets; both leave insertion and skew inside the targets. F9 and F10 were not read for this.
 - The block leaves no layer free over the keep-out for the monitor's connections: M6 to M9 stay obstructed there, and the specification does not say how the monitor is wired (doc/integration.rst).
 - `VENDOR_ID` and `DEVICE_ID` are parameters of the configuration unit that the hardened top does not pass on, so the block answers 16'h0000 for both (doc/interface.rst).
 
