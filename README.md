@@ -163,7 +163,7 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | `make bench`, `make coverage` | sign-off's design and bench checks, or its coverage check, alone |
 | `make place` | synthesis, floorplan, global placement (`make global-place`, where CI stops) and resizing with detailed placement in `build/flow`, each stage redone only when its inputs change |
 | `make check-flow`, `make check-floorplan` | CI's checks on `3_3_place_gp.odb`; `CHECK_STAGE=3_place` holds the legal database to them, with check_placement and the cells in the keep-out |
-| `make cts grt route final gds` | the clock stage, global route with repair, detailed route with the ECO stage (clock trim, then setup and hold repair in each mode on the routed layout's own extraction, routing of the changes, and fill), the final database and the GDS, each from the one before |
+| `make cts grt route final gds` | the clock stage, global route with repair, detailed route with the ECO stage (clock trim, the cells that `flow/eco_moves.txt` names moved or resized, register clock pins over 55 ps at TT moved to the nearest leaf of their tree, then setup and hold repair in each mode on the routed layout's own extraction, routing of the changes, and fill), the final database and the GDS, each from the one before |
 | `make signoff` | the whole chain to GDS and the hand-off views, then `signoff run` (both modes, every check, the committed views among them) and the own checks, then the SPEF agreement and the trunk report's verdict |
 | `make handoff` | the hand-off views from `6_final.odb` in `build/handoff`: GDS, abstract LEF, netlist without supply pins, one SPEF from an extraction equal to sign-off's, each mode's SDC, late and early timing models at SS and FF (clock-to-output measured on the flat design), the trunk report document and a manifest with checksums; `make handoff-commit` copies the text views into `handoff/` |
 | `make model-check` | each port group's setup, hold and clock-to-output in the late and early SS and FF models against flat timing of the same database, within 2 ps |
