@@ -1,9 +1,9 @@
 Gwadar-SWDP integration
 =======================
 
-The block is handed to chip integration as one flat macro, ``gwadar_swdp``. Every view comes from one routed database and one extraction. ``make handoff`` writes them to ``build/handoff``, and the views that an integrator reads as text are committed in ``handoff/`` with a manifest. The manifest names the run, the database with its checksum and the extraction, and gives a checksum for each view, so ``sha256sum -c MANIFEST`` in either folder checks the views that are present. The figures in this note come from run F6, the database of the committed views, unless another run is named. F6 is F4's database with 13 cells resized for setup by the ECO stage, and its trunk report gives F4's figures to the last digit. Run F7 rebuilt F6's database byte for byte from a clean checkout.
+The block is handed to chip integration as one flat macro, ``gwadar_swdp``. Every view comes from one routed database and one extraction. ``make handoff`` writes them to ``build/handoff``, and the views that an integrator reads as text are committed in ``handoff/`` with a manifest. The manifest names the run, the database with its checksum and the extraction, and gives a checksum for each view, so ``sha256sum -c MANIFEST`` in either folder checks the views that are present. The figures in this note come from run F10, the database of the committed views, unless another run is named. F10 is F9's detailed route taken through the ECO stage of commit 213b8e0 (runs/mended_layout.rst).
 
-Release 1.1 adds the capture mode. Its ECO changed no cell of F6's database (runs/capture.rst), so every figure here holds for both releases. ``make handoff-capture`` writes 1.1's views to ``build/handoff_capture``, and ``handoff/capture/`` holds the committed ones with their own manifest. They equal 1.0's but for their first line, the trunk report's database and extraction checksums, and the capture constraints, ``gwadar_swdp_capture.sdc``, which only 1.1 has.
+Release 1.1 adds the capture mode. Its ECO added and resized no cell of F10's database (run X4), so every figure here holds for both releases. ``make handoff-capture`` writes 1.1's views to ``build/handoff_capture``. They equal 1.0's views of the same database but for their first line, the trunk report's database and extraction checksums, and the capture constraints, ``gwadar_swdp_capture.sdc``, which only 1.1 has. The views committed in ``handoff/capture/`` with their own manifest are those of run X3 on F9's database, so they do not describe F10's layout. Neither release is signed off. F10's sign-off run failed only its electrical check, with two pins at 320.3 and 320.2 ps of slew at FF where the limit is 320 ps, and release 1.1 has no sign-off run on F10's database.
 
 Views
 -----
@@ -59,12 +59,12 @@ North edge, M5, positions from the west. ``clk_core`` stands over the clock hub 
 ======  ==========================================================  ==================
 Group   Pins                                                        Position (um)
 ======  ==========================================================  ==================
-clocks  ``clk_core``, ``scan_clk``                                  81.564, 80.556
-resets  ``rst_core_n``                                              79.548
-resets  ``rst_rx0_n``, ``rst_rx1_n``, ``rst_rx2_n``, ``rst_rx3_n``  77.580, 78.540, 84.540, 85.548
-scan    ``scan_in[7:0]``                                            69.564 to 76.572
-scan    ``scan_out[7:0]``                                           86.556 to 93.564
-test    ``scan_en``, ``test_mode``                                  83.580, 82.572
+clocks  ``clk_core``, ``scan_clk``                                  81.324, 80.364
+resets  ``rst_core_n``                                              79.356
+resets  ``rst_rx0_n``, ``rst_rx1_n``, ``rst_rx2_n``, ``rst_rx3_n``  77.340, 78.348, 84.348, 85.356
+scan    ``scan_in[7:0]``                                            69.324 to 76.332
+scan    ``scan_out[7:0]``                                           86.364 to 93.324
+test    ``scan_en``, ``test_mode``                                  83.340, 82.332
 ======  ==========================================================  ==================
 
 Clock insertion
@@ -75,17 +75,17 @@ The top balances each clock against the mean arrival over the block's registers,
 ==========  =====  ===========  =========  =======  ===========  =========  =======
 Clock       Mode   SS earliest  SS latest  SS mean  FF earliest  FF latest  FF mean
 ==========  =====  ===========  =========  =======  ===========  =========  =======
-clk_core    func   294.5        330.9      313.2    179.4        217.2      196.8
-rx_clk0     func   148.6        167.1      153.9    87.2         102.9      92.0
-rx_clk1     func   166.0        189.7      171.1    96.8         116.8      101.8
-rx_clk2     func   146.2        158.8      149.7    86.7         96.2       90.1
-rx_clk3     func   154.4        171.3      160.5    90.8         105.3      96.7
-scan_clk    shift  305.1        342.3      322.3     173.0        222.3      197.9 
+clk_core    func   279.4        326.6      300.4    170.9        216.8      190.3
+rx_clk0     func   145.2        157.6      148.5    85.7         95.8       89.2
+rx_clk1     func   153.4        179.2      159.0    90.3         112.7      95.8
+rx_clk2     func   144.5        157.8      149.1    85.0         95.4       89.7
+rx_clk3     func   158.7        171.8      162.7    93.9         103.8      97.4
+scan_clk    shift  290.2        338.2      310.8    168.1        222.1      191.9
 ==========  =====  ===========  =========  =======  ===========  =========  =======
 
-The trunk report has no mean for ``scan_clk``. The two ``scan_clk`` means are sign-off's figures ``clock_arrival_scan_clk_shift_SS_ns`` and ``_FF_ns`` in F6's ``report.json``, whose functional figures agree with the trunk report within 0.05 ps.
+The trunk report has no mean for ``scan_clk``. The two ``scan_clk`` means are sign-off's figures ``clock_arrival_scan_clk_shift_SS_ns`` and ``_FF_ns`` in F10's ``report.json``, whose functional figures agree with the trunk report within 0.05 ps.
 
-The five regional gates see ``clk_core`` 139.8 to 140.0 ps after its pin at SS and 78.6 to 78.8 ps at FF. Gate arrivals are reported in the functional mode only. In shift mode ``scan_clk`` reaches the core clock mux 10.9 ps (SS) and 5.7 ps (FF) after its pin, and the four receive muxes 143.2 to 165.5 ps (SS) and 81.2 to 95.4 ps (FF), because each receive feed is padded to align its tree with the core trees. The report's verdict is PASS, with none of its 93 items outside the specification's targets.
+The five regional gates see ``clk_core`` 135.9 to 136.0 ps after its pin at SS and 77.4 to 77.6 ps at FF. Gate arrivals are reported in the functional mode only. In shift mode ``scan_clk`` reaches the core clock mux 11.0 ps (SS) and 5.7 ps (FF) after its pin, and the four receive muxes 137.4 to 166.9 ps (SS) and 77.9 to 92.5 ps (FF), because each receive feed is padded to align its tree with the core trees. The report's verdict is PASS, with none of its 93 items outside the specification's targets.
 
 Port budgets
 ------------
@@ -137,34 +137,34 @@ VDD   M8     13      horizontal, x 1.08 to 202.284  y 8.28 to 137.88
 VSS   M8     13      horizontal, x 1.08 to 202.284  y 5.08 to 134.68
 ====  =====  ======  =============================  ================
 
-Sign-off's static analysis of F6 ran at 113.6 mW, the power of the sustained workload at TT, and took the M9 straps as ideal sources. The M8 straps were not used as sources, so the figures hold for a top that feeds all M9 straps. Percentages are of 0.70 V.
+Sign-off's static analysis of F10 ran at 114.3 mW, the power of the sustained workload at TT, and took the M9 straps as ideal sources. The M8 straps were not used as sources, so the figures hold for a top that feeds all M9 straps. Percentages are of 0.70 V.
 
 ====  ================  ============================================================  =====  ================
 Rail  Drop              Worst point                                                   Limit  Left for the top
 ====  ================  ============================================================  =====  ================
-VDD   1.877% (13.1 mV)  ``clkbuf_3_2_0_g_port[2].u_egress.clock`` (57.51, 97.47)      2%     0.12% (0.86 mV)
-VSS   1.390% (9.73 mV)  ``g_port[3].u_sram_pair.u_sram_lo`` (94.95, 124.85)           2%     0.61% (4.27 mV)
+VDD   1.255% (8.79 mV)  ``g_port[3].u_sram_pair.u_sram_lo`` (94.738, 125.232)         2%     0.74% (5.21 mV)
+VSS   1.380% (9.66 mV)  ``g_port[1].u_sram_pair.u_sram_lo`` (94.738, 54.384)          2%     0.62% (4.34 mV)
 ====  ================  ============================================================  =====  ================
 
-The drops of the block and of the top add. The specification sets 2% per rail and does not split it between the levels, so if that limit runs from the chip's supply to the cells, the top's grid may drop only what is left. On VDD that is 0.86 mV, so the split must be agreed before the top's grid is planned. The SRAMs' power is only what their typical Liberty view and the assumed 3 mW for each SRAM give, so sign-off marks power and IR drop as estimates.
+The drops of the block and of the top add. The specification sets 2% per rail and does not split it between the levels, so if that limit runs from the chip's supply to the cells, the top's grid may drop only what is left. On VSS, the tighter rail, that is 4.34 mV, so the split must be agreed before the top's grid is planned. The SRAMs' power is only what their typical Liberty view and the assumed 3 mW for each SRAM give, so sign-off marks power and IR drop as estimates.
 
 Keep-out
 --------
 
-The die's thermal and process monitor goes into a 14 x 14 um square inside the block, at x = 74.562 to 88.562 um and y = 44.165 to 58.165 um. Its centre lies 40% of the core width from the core's west edge and 35% of the core height from its south edge, with the core 1.08 um inside the die (``flow/floorplan.py``).
+The die's thermal and process monitor goes into a 14 x 14 um square inside the block, at x = 74.346 to 88.346 um and y = 43.841 to 57.841 um from the block's south-west corner. Its centre (81.346, 50.841) um lies 40% of the block's width from its west edge and 35% of its height from its south edge (``flow/floorplan.py``).
 
-- It is a hard placement blockage, and no cell of F3's final database overlaps it.
+- It is a hard placement blockage, and no cell of F10's final database overlaps it.
 - It is a routing obstruction on M1 to M5. The M1 and M2 rails and the M5 straps stop at its edge, and the rows are cut 0.54 um wider on each side, with endcap taps at the new row ends (``flow/floorplan.tcl``).
-- M6 to M9 are used over it. On F3's final database 67 signal nets cross it on M6 and M7 (three of them clock nets), and VDD and VSS straps cross it on M6, M7, M8 and M9.
+- M6 to M9 are used over it. VDD and VSS straps cross it on M6, M7, M8 and M9. On F3's final database, an earlier layout, 67 signal nets crossed it on M6 and M7 (three of them clock nets). The nets that cross it in F10's layout were not counted.
 
-The abstract cuts the square out of its obstructions on the cell layers and on M1 to M5, so the top can place the monitor there as an ordinary macro. On M6 to M9 the obstruction still covers the whole block, the square included, because the block's wires and straps cross it there. In the final layout of F6 they cover 21.6% of the square on M6, 10.6% on M7 and 22.9% on each of M8 and M9. ``make keepout-check`` holds the abstract to the database: the hole equals the placement blockage of the DEF, and the GDS has no shape in the square on the cell layers, M1 to M5 or the vias between them.
+The abstract cuts the square out of its obstructions on the cell layers and on M1 to M5, so the top can place the monitor there as an ordinary macro. On M6 to M9 the obstruction still covers the whole block, the square included, because the block's wires and straps cross it there. In the final layout of F10 they cover 23.0% of the square on M6, 10.8% on M7 and 22.9% on each of M8 and M9. ``make keepout-check`` holds the abstract to the database: the hole equals the placement blockage of the DEF, and the GDS has no shape in the square on the cell layers, M1 to M5 or the vias between them.
 
 The block therefore leaves no layer free for the monitor's connections. M1 to M5 are open only inside the square, and M6 to M9 are obstructed over it, so any wire to the monitor needs a channel agreed with the block. The specification does not say how the monitor is wired.
 
 Scan
 ----
 
-Chain P runs from ``scan_in[P]`` to ``scan_out[P]``. Chains 0 to 3 hold the flops of ``rx_clk0`` to ``rx_clk3`` and chains 4 to 7 those of ``clk_core``, so no chain crosses a clock. The lengths come from F6's scan shift simulation (``make scan-shift`` on the final netlist), which shifted 8,962 cycles through all eight chains and passed. An inverting chain returns the complement of the bit shifted in.
+Chain P runs from ``scan_in[P]`` to ``scan_out[P]``. Chains 0 to 3 hold the flops of ``rx_clk0`` to ``rx_clk3`` and chains 4 to 7 those of ``clk_core``, so no chain crosses a clock. The lengths come from F10's scan shift simulation (``make scan-shift`` on the final netlist), which shifted 8,977 cycles through all eight chains and passed. An inverting chain returns the complement of the bit shifted in.
 
 =====  ==========  =====  =============
 Chain  Clock       Flops  Parity
@@ -173,14 +173,14 @@ Chain  Clock       Flops  Parity
 1      rx_clk1     783    inverting
 2      rx_clk2     783    inverting
 3      rx_clk3     783    inverting
-4      clk_core    2966   non-inverting
-5      clk_core    2966   non-inverting
-6      clk_core    2966   non-inverting
-7      clk_core    2964   non-inverting
-total              14938
+4      clk_core    2971   inverting
+5      clk_core    2971   inverting
+6      clk_core    2971   inverting
+7      clk_core    2970   non-inverting
+total              14959
 =====  ==========  =====  =============
 
-We count 2,966 ``scan_clk`` cycles to load one pattern, the length of the longest chain, with the previous response unloaded at the same time. The simulation shows each ``scan_out`` following its ``scan_in`` by the chain's length in flops, so no stage is added. At 100 MHz one load takes 29.66 us. The capture edges and the idle periods around each change of ``scan_en`` come on top of that. The interface note gives the capture protocol (section Test modes).
+We count 2,971 ``scan_clk`` cycles to load one pattern, the length of the longest chain, with the previous response unloaded at the same time. The simulation shows each ``scan_out`` following its ``scan_in`` by the chain's length in flops, so no stage is added. At 100 MHz one load takes 29.71 us. The capture edges and the idle periods around each change of ``scan_en`` come on top of that. The interface note gives the capture protocol (section Test modes).
 
 =======  =============  ===========  ================================================  ==================================
 Mode     ``test_mode``  ``scan_en``  Clocks                                            Constraints
@@ -209,10 +209,10 @@ Reading and checking the views
 ------------------------------
 
 ``gwadar_swdp.lef``
-   Read after the kit's technology LEF. ``write_abstract_lef`` writes it from the final database, the keep-out is cut out of its obstructions on the cell layers and M1 to M5 (see Keep-out), and ``rebuilt`` requires it to equal the one just built. ``make keepout-check`` holds the hole to the database. In F6's GDS, sign-off's LVS found all 1,227 port labels on their pins. No top-level placer or router has read it.
+   Read after the kit's technology LEF. ``write_abstract_lef`` writes it from the final database, the keep-out is cut out of its obstructions on the cell layers and M1 to M5 (see Keep-out), and ``rebuilt`` requires it to equal the one just built. ``make keepout-check`` holds the hole to the database. In F10's GDS, sign-off's LVS found all 1,227 port labels on their pins. No top-level placer or router has read it.
 
 ``gwadar_swdp_SS.lib``, ``_SS_early.lib``, ``_FF.lib``, ``_FF_early.lib``
-   SS is 0.63 V and 100 C, FF 0.77 V and 0 C. Read the late model of a corner with ``-max`` and the early one with ``-min``. ``model-check`` holds them to flat timing within 2 ps, and ``rebuilt`` to the built files within 1% (see Timing model). They contain no power data. The four models in ``handoff/`` come from F6's database.
+   SS is 0.63 V and 100 C, FF 0.77 V and 0 C. Read the late model of a corner with ``-max`` and the early one with ``-min``. ``model-check`` holds them to flat timing within 2 ps, and ``rebuilt`` to the built files within 1% (see Timing model). They contain no power data. The four models in ``handoff/`` come from F10's database.
 
 ``gwadar_swdp_func.sdc``, ``gwadar_swdp_shift.sdc``, ``gwadar_swdp_capture.sdc``
    Read with the block's netlist and SPEF for flat timing. The capture file is in ``handoff/capture/`` only. The reference registers and the exceptions name cells and pins inside the block, so these files do not apply to the timing models. ``rebuilt`` requires each to equal the built one. The models are built and checked under the functional file without its ``set_driving_cell`` lines. Sign-off times the sources in ``constraints/``, not these files, and no timer has read the shift file back.
@@ -221,13 +221,13 @@ Reading and checking the views
    Plain text, one table for each kind of figure, written from four sessions of ``scripts/trunk_report.tcl`` on the views' SPEF. ``rebuilt`` requires it to equal the built one, and ``make trunk-report-bad`` shows the script failing with the port 2 gate moved.
 
 ``gwadar_swdp.gds``
-   Streamed from the final database, with the SRAMs as empty cells, because the kit has no layout for them. Sign-off's DRC on F6 checked 63 of the 315 windows and found no marker; the other windows were not drawn. Its LVS traced metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. Only its checksum is in the manifest.
+   Streamed from the final database, with the SRAMs as empty cells, because the kit has no layout for them. Sign-off's DRC on F10 checked 63 of the 315 windows and found no marker beyond the 18 rules that stock blocks also break; the other windows were not drawn. Its LVS traced metal and vias to the cells' pins without extracting devices, because the kit has no LVS deck. Only its checksum is in the manifest.
 
 ``gwadar_swdp.v``
-   Verilog without supply pins, taps, fill or decaps, for timing and simulation with the kit's cell models and an SRAM model (``rtl/sim/fakeregfile_128x64.sv``, because the kit's model has other port names). On F3 it equals, apart from its first line, the netlists of the scan shift and four-state reset runs. Sign-off's equivalence and gate-level runs use netlists of their own.
+   Verilog without supply pins, taps, fill or decaps, for timing and simulation with the kit's cell models and an SRAM model (``rtl/sim/fakeregfile_128x64.sv``, because the kit's model has other port names). On F10 it equals, apart from its first line, the netlists of the scan shift and four-state reset runs. Sign-off's equivalence and gate-level runs use netlists of their own.
 
 ``gwadar_swdp.spef``
-   One file for SS and FF. ``make handoff-spef-check`` requires sign-off's SS and FF files to equal it, the date line aside. On F6 ``make handoff-spef-check`` passed.
+   One file for SS and FF. ``make handoff-spef-check`` requires sign-off's SS and FF files to equal it, the date line aside. On F10 ``make handoff-spef-check`` passed.
 
 How the views agree
 -------------------
@@ -238,7 +238,7 @@ Sign-off extracts its own parasitics, and it compares the committed views with t
 - After the run, ``make handoff-spef-check`` requires sign-off's SS and FF parasitics to equal the views' SPEF, the date line aside. ``make handoff-spef-check-bad`` shows it failing on a copy with one net's capacitance changed.
 - A run that changes the layout changes the views, and ``rebuilt`` then fails until ``make handoff-commit HANDOFF_RUN=...`` has copied the new text views into ``handoff/`` and they are committed.
 
-On the database of run F2 (``make signoff`` on commit b0422db), the extraction was equal to sign-off's. ``signoff run --only rebuilt`` passed on the views of this database, and failed in all six entries with the LEF, models and SDCs of run F1 and a trunk report with one figure changed.
+On F10's database the extraction was equal to sign-off's, and the ``rebuilt`` check passed in all eight entries. On the database of run F2, an earlier layout (``make signoff`` on commit b0422db), ``signoff run --only rebuilt`` failed in all six entries with the LEF, models and SDCs of run F1 and a trunk report with one figure changed.
 
 Timing model
 ------------
@@ -247,13 +247,13 @@ Each corner has two models: ``gwadar_swdp_SS.lib`` and ``gwadar_swdp_FF.lib`` fo
 
 The models start from ``write_timing_model``, in a session with one corner loaded and the functional constraints without ``set_driving_cell``, because ``write_timing_model`` counts an input's driving cell into every arc from it, the clock ports' too. It sets the derates and the output loads aside while it works. Its setup and hold arcs are kept. Its clock-to-output tables are not, for two reasons:
 
-- Each table is indexed by the load beyond the port, but every entry has the output driver's delay into the port's own wire subtracted, so a driver far from its pin comes out early. ``rx1_ready`` is driven through about 9 fF of wire, and its late clock-to-output read 325.6 ps in the model against 355.6 ps in flat timing at SS and 10 fF on run F3.
-- The table holds the late arrival only, which is up to 35 ps later than the early one at the same corner (``tx1_valid``, F3, SS). Read as a minimum delay, it would hide hold misses at the top.
+- Each table is indexed by the load beyond the port, but every entry has the output driver's delay into the port's own wire subtracted, so a driver far from its pin comes out early. On run F3, an earlier layout, ``rx1_ready`` was driven through about 9 fF of wire, and its late clock-to-output read 325.6 ps in the model against 355.6 ps in flat timing at SS and 10 fF.
+- The table holds the late arrival only, which is up to 35 ps later than the early one at the same corner (``tx1_valid`` at SS on F3, an earlier layout). Read as a minimum delay, it would hide hold misses at the top.
 
 The clock-to-output tables are therefore measured on the flat design (``flow/handoff_outputs.tcl``): at each load of the table's axis, 1.44 to 92.16 fF, in a session of its own, the late and the early arrival from the clock's ideal edge, without derates or uncertainty. A session of its own is needed because the timer keeps a port's reduced parasitics from the first load it timed when ``set_load`` changes later. ``scripts/model_tables.py`` writes the measured values into the late and the early model. The output slew tables are the driver's own, as ``write_timing_model`` builds them, and are not checked.
 
 ``make model-check`` holds each model to flat timing of the same database, extraction and corner. For every port of each group it compares the setup and hold of inputs, and the clock-to-output of outputs that the model stands for (late or early), at the constraints' load of 10 fF, which lies between two points of the tables. The derates and the clock uncertainty are left out, as they are in the model. The limit is 2 ps. ``make model-check-bad`` shows the check failing on the late SS model with the setup of ``tx2_ready`` moved by 5 ps, and on the late SS model read as the early one.
 
-On F6's database, all 96 group figures passed: setup and hold within 0.01 ps, and clock-to-output within 0.30 ps at SS and 0.29 ps at FF (``tx1_data[94]``), the error of the tables' interpolation between 5.76 and 11.52 fF. The clock-to-output measured this way is only as good as the timer's delay calculation on the extracted port nets, and no model was read by a second timer.
+On F10's database, all 96 group figures passed: setup and hold with no difference at the check's resolution of 0.01 ps, and clock-to-output within 0.30 ps at SS and 0.29 ps at FF (``tx1_data[57]``), the error of the tables' interpolation between 5.76 and 11.52 fF. The clock-to-output measured this way is only as good as the timer's delay calculation on the extracted port nets, and no model was read by a second timer.
 
-With the derates of our constraints, flat timing lies up to 34.4 ps (setup) and 25.3 ps (hold) from the model's input figures at SS, and 22.1 ps and 14.7 ps at FF (F6). The models carry no derate, so the top must keep that margin.
+With the derates of our constraints, flat timing lies up to 33.7 ps (setup) and 27.7 ps (hold) from the model's input figures at SS, and 20.9 ps and 15.7 ps at FF (F10). The models carry no derate, so the top must keep that margin.
