@@ -91,8 +91,44 @@ The misses of the first round's changed database (-16.68 ps and -20.81 ps) were 
 The views were committed from F10's final database (sha256 671d08b6..., commit 7589eed), and their trunk report passed 93 of 93 items.
 
 
-Runs X3 and X4
---------------
+Run F10's sign-off at 7589eed, ``make signoff FLOW_THREADS=12 JOBS=8 SIGNOFF_ARGS=--record HANDOFF_RUN=F10``, passed the ir check (1.26% on VDD, 1.38% on VSS, both at SRAMs) and the clocks check (37.9 ps at most at TT), and every own check, and failed one check::
+
+    FAIL  electrical   11 of 13 items passed, 569 s
+            fail slew/func/FF: 2 pins over; worst _135177_/B 0.3203 ns (at most 0.32), _135178_/A2 0.3202 ns (at most 0.32)
+            fail slew/shift/FF: 2 pins over; worst _135177_/B 0.3203 ns (at most 0.32), _135178_/A2 0.3202 ns (at most 0.32)
+    SIGNOFF FAIL gwadar_swdp (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Both pins are far loads of ``net12629``, which a BUFx10 (``place12630``) drives to 58 loads spread over about 24 by 20 um in the block's south-west corner. The net and its driver are the same in F9's detailed route, and F9's sign-off passed the electrical check; what in F10's ECO moved the slew past the limit was not traced. The named-cell list now makes the driver a BUFx16f (commit 43e9c3b).
+
+Run F11
+-------
+
+F11 is F9's detailed route taken on with the ECO stage of commit 43e9c3b, in a copy of F9's clone made with its build folder and file dates, ``make handoff FLOW_THREADS=12 HANDOFF_RUN=F11``. It took F10's steps, with the driver resized in the first round::
+
+    [INFO FLW-0905] ECO round 1: place12630 from BUFx10_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+    ECO round 2, func before repair: setup WNS -0.68 ps, hold WNS 4.28 ps; 3 cells added, 3 resized
+    ECO round 3, func before repair: setup WNS 2.05 ps, hold WNS 4.28 ps; 0 cells added, 1 resized
+    ECO round 4, func before repair: setup WNS 5.15 ps, hold WNS 4.28 ps; 0 cells added, 0 resized
+    ECO round 4, shift before repair: setup WNS 762.96 ps, hold WNS 1.10 ps; 0 cells added, 0 resized
+    PASS ECO: both modes meet setup and hold at every corner after 3 rounds, 116 cells added, 25 resized, 3905 s
+
+The views were committed from F11's final database (sha256 e4c31749..., commit 90eff50), and their trunk report passed 93 of 93 items. A first sign-off run at 90eff50 found nothing under the pending row that named the slew item, and failed the electrical check for that reason alone::
+
+    FAIL  electrical   13 of 14 items passed, 321 s
+            fail pending/slew/*/FF: nothing fails under the pending row gwadar_swdp:electrical:slew/*/FF: remove the row
+
+It was stopped, the row was removed (commit f760869), and the sign-off run began again in the same clone, ``make signoff FLOW_THREADS=12 JOBS=8 SIGNOFF_ARGS=--record HANDOFF_RUN=F11``, beside X5's::
+
+    PASS  electrical   13 of 13 items passed, 413 s
+    PASS  ir           2 of 2 items passed, 992 s
+    PASS  slack        36 of 36 items passed, 414 s
+    PASS  clocks       22 of 22 items passed, 1332 s
+    SIGNOFF PASS gwadar_swdp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every own check passed and each failing case failed (scan shift of 14,959 flops in 8 chains, the four-state reset run, the SLVT share of 8.7% of 101,456 cells, the gated share of 89.5%, the timing models, the trunk layers, the keep-out), and the SPEF agreement and the trunk report's verdict passed. Worst setup is +5.15 ps at SS in ``func``, from ``g_port[0].u_ingress.req_class[1]`` to ``g_port[1].u_ingress.done_pointer_q[7]``, and worst hold +1.10 ps at FF in ``shift``. IR drop is 1.26% on VDD and 1.38% on VSS at 114.3 mW, both at SRAMs, and the worst register clock slew is 37.9 ps at TT. The drc check found no marker in its 63 windows, and the rtl check proved all but 6 of 46,879 compare points, which passed 20,000 random cycles.
+
+Runs X3 to X5
+-------------
 
 X3 is the capture ECO on F9's final database, ``make handoff-capture FLOW_THREADS=6 HANDOFF_RUN=X3`` in F9's clone. Every mode met at every corner before any repair, as in X1 and X2::
 
@@ -103,9 +139,11 @@ X3 is the capture ECO on F9's final database, ``make handoff-capture FLOW_THREAD
 
 Its views were committed at bd12521 (database sha256 263480b0...), and their trunk report passed 93 of 93 items. Its sign-off run had passed 17 checks, ``frozen`` (0 changes against F9's database) and ``slack`` (54 of 54 items, capture among them) included, when it was stopped for F10.
 
-X4 is the same ECO on F10's final database, ``make handoff-capture FLOW_THREADS=4 HANDOFF_RUN=X4``::
+X4 is the same ECO on F10's final database, ``make handoff-capture FLOW_THREADS=4 HANDOFF_RUN=X4``, and X5 on F11's, ``make handoff-capture FLOW_THREADS=3 HANDOFF_RUN=X5``, whose views were committed at f760869. X4's figures::
 
     Capture ECO round 1, capture before repair: setup WNS 762.96 ps, hold WNS 1.10 ps; 0 cells added (), 0 resized
     Capture ECO round 1, func before repair: setup WNS 4.64 ps, hold WNS 4.28 ps; 0 cells added (), 0 resized
     Capture ECO round 1, shift before repair: setup WNS 762.96 ps, hold WNS 1.10 ps; 0 cells added (), 0 resized
     PASS capture ECO: capture, func and shift meet setup and hold at every corner after 0 repair rounds, 0 cells added, 0 resized, 585 s
+
+X5 read the same, with ``func`` at +5.15 ps of setup, and added and resized no cell either (505 s).

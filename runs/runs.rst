@@ -424,3 +424,25 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - 101,456
      - 13,926
      - mended_layout.rst
+   * - F11
+     - a copy of F9's clone, detailed route through the ECO stage of 43e9c3b (12 threads); sign-off at f760869 (8 jobs)
+     - GDS, views, full sign-off run: SIGNOFF PASS; release 1.0
+     - 5.15 (func SS)
+     - 0.0
+     - 1.10 (shift FF)
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 101,456
+     - 13,926
+     - mended_layout.rst
+   * - X5
+     - capture ECO on F11's final database, in F11's clone at 90eff50 (3 threads); sign-off at f760869 (6 jobs)
+     - capture ECO (no change), finish, GDS, views, capture sign-off run
+     - 5.15 (func SS); capture +763
+     - 0.0
+     - 1.10 (capture and shift, ECO's view)
+     - 0
+     - 0 DRC markers, LVS clean
+     - 101,456
+     - 13,926
+     - mended_layout.rst

@@ -4,13 +4,19 @@ Gwadar-SWDP is the cut-through datapath of a 16-lane, four-port PCIe Gen5 switch
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run F10, release 1.0's latest database, with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin down M7 to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run F9 (F10 shares its placement) are doc/images/placement.png and density.png.
+The picture is the routed layout of run F11, release 1.0's database, with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin down M7 to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run F9 (F11 shares its placement) are doc/images/placement.png and density.png.
 
 ## Status
 
-Releases 1.0 and 1.1 are open. Four RTL mends (the RTL freeze table below) and the keep-out's move to the place that the requirements give, measured from the block's outline (commit 8cdcd08), changed every stage from synthesis on, so release 1.0 was laid out again from the sources (runs F9 and F10, runs/mended_layout.rst). Its last sign-off run, on F10's database at commit 7589eed, ended `SIGNOFF FAIL gwadar_swdp (not signed off): 28 passed; failed: electrical`: two pins of one net read 320.3 ps of slew at FF, where the limit is 320 ps. Every other check passed, and so did every own check. The ECO stage now also resizes that net's driver (commit 43e9c3b), and run F11 takes F9's detailed route through it; until a run passes, the figures below are F10's, and the views in `handoff/` are F10's.
+Release 1.0 is signed off on a new layout. Release 1.1's sign-off on that layout is described below. Four RTL mends (the RTL freeze table below) and the keep-out's move to the place that the requirements give, measured from the block's outline (commit 8cdcd08), changed every stage from synthesis on, so release 1.0 was laid out again from the sources (runs/mended_layout.rst):
 
-Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. Its capture ECO (`make capture-eco`) ran again on F10's database (run X4) and, as on every earlier database, found capture, `func` and `shift` met at SS, TT and FF before any repair, so it added and resized no cell. Its sign-off waits for release 1.0's, because the ECO runs on release 1.0's final database; the views in `handoff/capture/` are those of run X3, on F9's database. Run X3's sign-off passed 17 checks, `frozen` and `slack` (capture among its 54 items) included, before it was stopped when F9's misses were found.
+- Run F9 was `make handoff` in a clean clone of 79edf6b, from synthesis to the GDS in 1 h 51 min at 12 threads. Its sign-off failed the ir check (2.37% on VSS at two clock buffers in port 2's register channel) and the clocks check (71.5 ps of clock slew at TT on one register that the clock stage hung 92 um from its leaf).
+- Since commit 213b8e0 the ECO stage moves a register clock pin over 55 ps at TT to the nearest leaf of its tree, and moves or resizes the cells that `flow/eco_moves.txt` names, chosen from the sign-off reports. Run F10 took F9's detailed route through it, and its sign-off failed only the electrical check, by 0.3 ps of slew at FF on two far pins of one net, whose driver the list then resized (commit 43e9c3b).
+- Run F11 took F9's detailed route through the ECO stage of 43e9c3b in a copy of F9's clone. Its views were committed at 90eff50, and `make signoff FLOW_THREADS=12 JOBS=8 SIGNOFF_ARGS=--record HANDOFF_RUN=F11` at f760869 ended `SIGNOFF PASS gwadar_swdp: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with every own check passing, each failing case failing, and the SPEF agreement and the trunk report's verdict passing.
+
+Release 1.0 is the database of run F11 (sha256 e4c31749...), and its views are in `handoff/`. F11 is not one make command on one commit: its stages up to the detailed route are F9's, at 79edf6b, and its ECO stage and later ones ran at 43e9c3b, which changes no input of an earlier stage. A clean run of one commit from synthesis to sign-off (about 2 h 40 min here) has not been made.
+
+Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. Its capture ECO (`make capture-eco`) ran again on F11's database (run X5) and, as on every earlier database, found capture, `func` and `shift` met at SS, TT and FF before any repair, so it added and resized no cell. Its views are in `handoff/capture/` (run X5, commit f760869). Its sign-off run, `make signoff-capture` at f760869 beside F11's, had passed every check it had reached (frozen, slack with capture among its 54 items, electrical, drc and 16 more) when these figures were written; its verdict is in runs/mended_layout.rst once it ends.
 
 Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is deferred and not signed off. Its database (run L5, and the later runs L6 and L7 of its ECO stage) predates the RTL mends and the keep-out's move. Its flow shares the RTL, the floorplan and the ECO stage, and CI still builds it through global placement.
 
@@ -18,30 +24,30 @@ The releases signed off before the mends were 1.0 (run F6, repeated by F7) and 1
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, F10 (7589eed) |
+| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, F11 (f760869) |
 | cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | same |
-| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 90%, 95% | sign-off mutants check, F10 |
-| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F10 |
-| setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +4.64 ps (`func` SS), hold +1.10 ps (`shift` FF); 36 of 36 items | sign-off slack check, F10 |
-| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | capture ECO on F10: setup +763 ps, hold +1.10 ps, with no repair; not yet signed off on F10 (X3 on F9: 54 of 54 items) | capture ECO, X4; capture sign-off slack check, X3 |
-| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | 0 cells added, 0 resized (X4); `frozen` passed on F9's database (X3) | X4, X3 |
-| slew and capacitance limits, a buffer at every port | **fail**: 320.3 and 320.2 ps at FF (at most 320) on two pins of net12629; 11 of 13 items | sign-off electrical check, F10 |
-| clock slew at most 60 ps at TT on the register clock pins | 37.9 ps | sign-off clocks check, F10 |
-| port registers near their clock's mean (the command's rule) | pass; at most 26.5 ps from the mean in `clk_core` | sign-off clocks check, F10 |
-| routing on M1 to M7, no router marker, DRC, LVS | nothing above M7, 0 router markers, 0 DRC markers in the 63 windows drawn, LVS clean | sign-off routing, drc and lvs checks, F10 |
-| static IR drop at most 2% per rail, 3 mW per SRAM | 1.26% VDD, 1.38% VSS at 114.3 mW | sign-off ir check, F10 |
-| netlist equal to the RTL | pass (6 of 46,879 points on random cycles) | sign-off rtl check, F10 |
-| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 135.9 to 136.0 ps at SS, within 0.2 ps | F10, trunk report (handoff/gwadar_swdp_trunk.txt) |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 90%, 95% | sign-off mutants check, F11 |
+| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F11 |
+| setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +5.15 ps (`func` SS), hold +1.10 ps (`shift` FF); 36 of 36 items | sign-off slack check, F11 |
+| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | sign-off slack check on X5 passed 54 of 54 items; capture ECO on F11: setup +763 ps, hold +1.10 ps, with no repair | capture sign-off slack check, X5 (f760869) |
+| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass, 0 changes against F11's final database; 0 cells added, 0 resized | capture sign-off frozen check, X5 |
+| slew and capacitance limits, a buffer at every port | pass, 13 of 13 items (F10: 320.3 ps at FF on two pins, at most 320) | sign-off electrical check, F11 |
+| clock slew at most 60 ps at TT on the register clock pins | 37.9 ps | sign-off clocks check, F11 |
+| port registers near their clock's mean (the command's rule) | pass; at most 26.5 ps from the mean in `clk_core` | sign-off clocks check, F11 |
+| routing on M1 to M7, no router marker, DRC, LVS | nothing above M7, 0 router markers, 0 DRC markers in the 63 windows drawn, LVS clean | sign-off routing, drc and lvs checks, F11 |
+| static IR drop at most 2% per rail, 3 mW per SRAM | 1.26% VDD, 1.38% VSS at 114.3 mW (F9: 2.37% on VSS) | sign-off ir check, F11 |
+| netlist equal to the RTL | pass (6 of 46,879 points on random cycles) | sign-off rtl check, F11 |
+| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 135.9 to 136.0 ps at SS, within 0.2 ps | F11, trunk report (handoff/gwadar_swdp_trunk.txt) |
 | insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 279.4 to 326.6 / 47.2 ps, receive clocks at most 179.2 / 25.9 ps at SS; at FF 216.8 / 45.9 ps | same report |
 | the same for `scan_clk` in `shift` | 290.2 to 338.2 / 48.0 ps at SS, 168.1 to 222.1 / 54.0 ps at FF | same report |
-| at least 80% of `clk_core` flops behind a regional gate | 89.5% (10,637 of 11,891) | F10, `make gated-share` |
-| SLVT at most 35% of cells | 8.7% of 101,456 cells | F10, `make cell-mix` |
-| scan shift through every chain, no control output unknown after reset | pass (14,959 flops, 8 chains), pass (24 of 24 outputs known) | F10, final netlist |
-| timing models within 2 ps of flat timing (own check) | pass, 0 of 96 group figures over | F10, `make model-check` |
+| at least 80% of `clk_core` flops behind a regional gate | 89.5% (10,637 of 11,891) | F11, `make gated-share` |
+| SLVT at most 35% of cells | 8.7% of 101,456 cells | F11, `make cell-mix` |
+| scan shift through every chain, no control output unknown after reset | pass (14,959 flops, 8 chains), pass (24 of 24 outputs known) | F11, final netlist |
+| timing models within 2 ps of flat timing (own check) | pass, 0 of 96 group figures over | F11, `make model-check` |
 | the keep-out centred 40% of the block's width from its west edge and 35% of its height from its south edge | x 74.346 to 88.346 um, y 43.841 to 57.841 um, centre (81.346, 50.841) um of the 203.364 x 145.260 um outline | floorplan check, F9 (8cdcd08 on) |
-| the keep-out free of cells and of M1 to M5, and open in the abstract there | pass: no shape on the device layers, M1 to M5 or V0 to V4 inside it; the abstract's hole equals the placement blockage | `make keepout-check`, F10 |
+| the keep-out free of cells and of M1 to M5, and open in the abstract there | pass: no shape on the device layers, M1 to M5 or V0 to V4 inside it; the abstract's hole equals the placement blockage | `make keepout-check`, F11 |
 | outline 1.4:1 at 52% starting utilization, die at most 29,600 um2 | 201.204 x 143.100 um core, die 203.364 x 145.260 um (29,541 um2, 1.400:1); 52.4% at floorplan, since 52% would give 29,761 um2 | F9 |
-| about 92,000 synthesized cells (the specification's 46,000 corrected at the first synthesis) | 92,821 synthesized; 101,456 after routing | F9, F10 |
+| about 92,000 synthesized cells (the specification's 46,000 corrected at the first synthesis) | 92,821 synthesized; 101,456 after routing | F9, F11 |
 | protocol models finish without error in five minutes | 119 s and 121 s, no error | model/murphi/README.rst (f569185) |
 
 The cell count is twice the requirements' estimate. The first synthesis showed 15,500 flip-flops. The plan's estimate counted about 5,700 core flip-flops and left out the holding entries and the receive side, and most of the difference is in the 4-beat holding entries, the header slots and the skid buffers that the specification needs (runs/first_synthesis.rst). `DESC_ENTRIES` is therefore 7, the smallest count that keeps full rate at 64-byte payloads. The locked size setting is 92,000 cells.
@@ -117,19 +123,18 @@ Changes after the freeze:
 
 tb/pending holds the open items of the sign-off command, one list for all releases. Still open:
 
-- Release 1.0 is not signed off. F10's sign-off failed only the electrical check, by 0.3 ps of slew at FF on two pins of net12629 (Status, above). The ECO stage resizes its driver since commit 43e9c3b, in run F11, which has not yet reached sign-off.
-- Release 1.1 has no sign-off run on release 1.0's current database. Run X4's ECO changed nothing there, and X3's sign-off on F9's database was stopped after 17 passing checks.
-- Hold closed at +1.10 ps (`shift` FF) in F10, against +5.23 ps in F6. The ECO stage repairs hold only below 0 and takes a repaired path 5 ps past it, so a path that the earlier stages left just above 0 stays there.
-- The ECO stage's named-cell list (`flow/eco_moves.txt`) names cells of F9's layout, chosen from F9's and F10's sign-off reports. A new layout needs a new list; the stage stops where a named cell is missing. The moves were judged only by the next sign-off run's ir check, not by a study of the grid. The grid itself leaves each SRAM pair's register channel one M5 strap pair, which the clock stage does not know.
-- The mended input 0 arbiter puts both requesters' credit checks in front of the choice for input 0. Before global route's repair the worst path at SS ended at the allocator's data credit flags (-60.6 ps), and F10's worst setup path runs from port 0's request class through the grant to port 1's done pointer (+4.64 ps).
+- Release 1.1's sign-off run on X5 had not ended when this was written (Status, above).
+- Hold closed at +1.10 ps (`shift` FF) in F11, against +5.23 ps in F6. The ECO stage repairs hold only below 0 and takes a repaired path 5 ps past it, so a path that the earlier stages left just above 0 stays there.
+- The ECO stage's named-cell list (`flow/eco_moves.txt`) names cells of F9's layout, chosen from F9's and F10's sign-off reports, and F11 was judged only by its sign-off run. A new layout needs a new list; the stage stops where a named cell is missing. The moves were judged only by the next sign-off run's ir check, not by a study of the grid. The grid itself leaves each SRAM pair's register channel one M5 strap pair, which the clock stage does not know.
+- The mended input 0 arbiter puts both requesters' credit checks in front of the choice for input 0. Before global route's repair the worst path at SS ended at the allocator's data credit flags (-60.6 ps), and F11's worst setup path runs from port 0's request class through the grant to port 1's done pointer (+5.15 ps).
 - The input 0 arbiter chooses between the requesters that could win some egress, before the egress's round robin. When the chosen one loses that round robin to another port, input 0 sends nothing in that cycle, although the other requester might have been granted. This costs one cycle and was found by reading the RTL; no test measures it.
 - A read longer than 1 DW with First DW BE 0000, which PCIe does not allow and the interface note does not define, gets a Byte Count computed with all four first bytes disabled. The tests avoid it.
 - Release 2.0 is deferred (above). Its last runs' open points stand as they were found: run L5's sign-off failed only the clock slew limit at TT (86.1 ps on 176 flops' clock pins behind 16 local gates); run L7's ECO rounds read new misses after each routing, whose cause was not found; the feed trees of the local gates reach 130.8 ps of slew at TT, which no limit binds; the slew stage's 20% margin was set from one net; run L5 is not one make command on one commit; and the views in `handoff/lp/` are L5's (runs/low_power.rst).
 - No simulation exercises the capture protocol (DR-43 in doc/design_review.rst). Its gate, reset and SRAM cases rest on the interface note and on timing.
-- The capture ECO's repair, incremental route and fill around new cells were not exercised, because nothing in capture needed repair in any run. They are the flow's own ECO steps, which F4 to F7 and F10 ran.
-- The drc check draws 63 of the die's 315 windows in each run. Runs F3 (twice, with another seed), F5, F6, F9, F10 and the capture runs found no marker in theirs; the other windows were not drawn.
+- The capture ECO's repair, incremental route and fill around new cells were not exercised, because nothing in capture needed repair in any run. They are the flow's own ECO steps, which F4 to F7, F10 and F11 ran.
+- The drc check draws 63 of the die's 315 windows in each run. Runs F3 (twice, with another seed), F5, F6, F9, F10, F11 and the capture runs found no marker in theirs; the other windows were not drawn.
 - The port budgets count from a reference register chosen at the clock's mean arrival, and a small change moves that choice: the 13 resized cells of F6 moved the `clk_core` reference from a port 1 register at 339.7 ps to a credit-input register at 336.8 ps, and every `txP_ready` figure by 2.8 ps. The ECO stage's floor of 3 ps covers one such step.
-- The ECO stage's router stopped on `DRT-1231` at a pin of an unchanged flop in F4 to F7 (a scan flop's `SE` pin), in L5's ECO stage, in the trial of the gate split and in F10 (the `D` pin of `g_port[0].u_ingress.req_dest[2]`), but not in F9. Routing that net again from new guides served each time; why the pin lost its access was not found.
+- The ECO stage's router stopped on `DRT-1231` at a pin of an unchanged flop in F4 to F7 (a scan flop's `SE` pin), in L5's ECO stage, in the trial of the gate split and in F10 and F11 (the `D` pin of `g_port[0].u_ingress.req_dest[2]`), but not in F9. Routing that net again from new guides served each time; why the pin lost its access was not found.
 - In F6's clock trim the SRAM clock pins stayed 3.8 to 14.9 ps after the middle of their trees' registers, because their buffers are already the fastest flavour, and the scan feeds of ports 1 to 3 ended 2.8 to 7.6 ps short of their targets; both leave insertion and skew inside the targets. F9 and F10 were not read for this.
 - The block leaves no layer free over the keep-out for the monitor's connections: M6 to M9 stay obstructed there, and the specification does not say how the monitor is wired (doc/integration.rst).
 - `VENDOR_ID` and `DEVICE_ID` are parameters of the configuration unit that the hardened top does not pass on, so the block answers 16'h0000 for both (doc/interface.rst).
