@@ -147,3 +147,12 @@ X4 is the same ECO on F10's final database, ``make handoff-capture FLOW_THREADS=
     PASS capture ECO: capture, func and shift meet setup and hold at every corner after 0 repair rounds, 0 cells added, 0 resized, 585 s
 
 X5 read the same, with ``func`` at +5.15 ps of setup, and added and resized no cell either (505 s).
+
+X5's sign-off, ``make signoff-capture FLOW_THREADS=3 JOBS=6 SIGNOFF_ARGS=--record HANDOFF_RUN=X5`` at f760869, ran beside F11's in the same clone and took 40 minutes::
+
+    PASS  frozen       6 of 6 items passed, 295 s
+    PASS  slack        54 of 54 items passed, 758 s
+    PASS  clocks       27 of 27 items passed, 2366 s
+    SIGNOFF PASS gwadar_swdp_capture: 30 passed; not applicable: antenna, levels, faults, record
+
+Every own check on the ECO's database passed and each failing case failed, and so did the SPEF agreement and the trunk report's verdict. Both runs wrote their figures to ``runs/signoff.csv``, which was committed from the clone. Neither was repeated with ``--release``, and the lock check passed in both.

@@ -8,15 +8,15 @@ The picture is the routed layout of run F11, release 1.0's database, with the M8
 
 ## Status
 
-Release 1.0 is signed off on a new layout. Release 1.1's sign-off on that layout is described below. Four RTL mends (the RTL freeze table below) and the keep-out's move to the place that the requirements give, measured from the block's outline (commit 8cdcd08), changed every stage from synthesis on, so release 1.0 was laid out again from the sources (runs/mended_layout.rst):
+Releases 1.0 and 1.1 are signed off on a new layout. Four RTL mends (the RTL freeze table below) and the keep-out's move to the place that the requirements give, measured from the block's outline (commit 8cdcd08), changed every stage from synthesis on, so release 1.0 was laid out again from the sources (runs/mended_layout.rst):
 
 - Run F9 was `make handoff` in a clean clone of 79edf6b, from synthesis to the GDS in 1 h 51 min at 12 threads. Its sign-off failed the ir check (2.37% on VSS at two clock buffers in port 2's register channel) and the clocks check (71.5 ps of clock slew at TT on one register that the clock stage hung 92 um from its leaf).
 - Since commit 213b8e0 the ECO stage moves a register clock pin over 55 ps at TT to the nearest leaf of its tree, and moves or resizes the cells that `flow/eco_moves.txt` names, chosen from the sign-off reports. Run F10 took F9's detailed route through it, and its sign-off failed only the electrical check, by 0.3 ps of slew at FF on two far pins of one net, whose driver the list then resized (commit 43e9c3b).
 - Run F11 took F9's detailed route through the ECO stage of 43e9c3b in a copy of F9's clone. Its views were committed at 90eff50, and `make signoff FLOW_THREADS=12 JOBS=8 SIGNOFF_ARGS=--record HANDOFF_RUN=F11` at f760869 ended `SIGNOFF PASS gwadar_swdp: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with every own check passing, each failing case failing, and the SPEF agreement and the trunk report's verdict passing.
 
-Release 1.0 is the database of run F11 (sha256 e4c31749...), and its views are in `handoff/`. F11 is not one make command on one commit: its stages up to the detailed route are F9's, at 79edf6b, and its ECO stage and later ones ran at 43e9c3b, which changes no input of an earlier stage. A clean run of one commit from synthesis to sign-off (about 2 h 40 min here) has not been made.
+Release 1.0 is the database of run F11 (sha256 e4c31749...), and its views are in `handoff/`. F11 is not one make command on one commit: its stages up to the detailed route are F9's, at 79edf6b, and its ECO stage and later ones ran at 43e9c3b, which changes no input of an earlier stage. A clean run of one commit from synthesis to sign-off (about 2 h 40 min here) has not been made, and neither has a run with `--release`.
 
-Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. Its capture ECO (`make capture-eco`) ran again on F11's database (run X5) and, as on every earlier database, found capture, `func` and `shift` met at SS, TT and FF before any repair, so it added and resized no cell. Its views are in `handoff/capture/` (run X5, commit f760869). Its sign-off run, `make signoff-capture` at f760869 beside F11's, had passed every check it had reached (frozen, slack with capture among its 54 items, electrical, drc and 16 more) when these figures were written; its verdict is in runs/mended_layout.rst once it ends.
+Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. Its capture ECO (`make capture-eco`) ran again on F11's database (run X5) and, as on every earlier database, found capture, `func` and `shift` met at SS, TT and FF before any repair, so it added and resized no cell. Its views are in `handoff/capture/` (run X5, commit f760869). Its sign-off run, `make signoff-capture FLOW_THREADS=3 JOBS=6 SIGNOFF_ARGS=--record HANDOFF_RUN=X5` at f760869 beside F11's, ended `SIGNOFF PASS gwadar_swdp_capture: 30 passed; not applicable: antenna, levels, faults, record`, with `frozen` passing (0 changes against F11's final database) and every own check passing.
 
 Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is deferred and not signed off. Its database (run L5, and the later runs L6 and L7 of its ECO stage) predates the RTL mends and the keep-out's move. Its flow shares the RTL, the floorplan and the ECO stage, and CI still builds it through global placement.
 
@@ -29,7 +29,7 @@ The releases signed off before the mends were 1.0 (run F6, repeated by F7) and 1
 | mutants caught, at least 85% of 30 and 70% of 20 in control logic | 90%, 95% | sign-off mutants check, F11 |
 | line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F11 |
 | setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +5.15 ps (`func` SS), hold +1.10 ps (`shift` FF); 36 of 36 items | sign-off slack check, F11 |
-| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | sign-off slack check on X5 passed 54 of 54 items; capture ECO on F11: setup +763 ps, hold +1.10 ps, with no repair | capture sign-off slack check, X5 (f760869) |
+| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | pass, 54 of 54 items; the capture ECO read setup +763 ps (the reset bound) and hold +1.10 ps, and repaired nothing | capture sign-off slack check, X5 (f760869) |
 | the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass, 0 changes against F11's final database; 0 cells added, 0 resized | capture sign-off frozen check, X5 |
 | slew and capacitance limits, a buffer at every port | pass, 13 of 13 items (F10: 320.3 ps at FF on two pins, at most 320) | sign-off electrical check, F11 |
 | clock slew at most 60 ps at TT on the register clock pins | 37.9 ps | sign-off clocks check, F11 |
@@ -121,9 +121,8 @@ Changes after the freeze:
 
 ## Open items
 
-tb/pending holds the open items of the sign-off command, one list for all releases. Still open:
+tb/pending holds the open items of the sign-off command, one list for all releases; only release 2.0's row is left. Still open:
 
-- Release 1.1's sign-off run on X5 had not ended when this was written (Status, above).
 - Hold closed at +1.10 ps (`shift` FF) in F11, against +5.23 ps in F6. The ECO stage repairs hold only below 0 and takes a repaired path 5 ps past it, so a path that the earlier stages left just above 0 stays there.
 - The ECO stage's named-cell list (`flow/eco_moves.txt`) names cells of F9's layout, chosen from F9's and F10's sign-off reports, and F11 was judged only by its sign-off run. A new layout needs a new list; the stage stops where a named cell is missing. The moves were judged only by the next sign-off run's ir check, not by a study of the grid. The grid itself leaves each SRAM pair's register channel one M5 strap pair, which the clock stage does not know.
 - The mended input 0 arbiter puts both requesters' credit checks in front of the choice for input 0. Before global route's repair the worst path at SS ended at the allocator's data credit flags (-60.6 ps), and F11's worst setup path runs from port 0's request class through the grant to port 1's done pointer (+5.15 ps).
