@@ -1,9 +1,9 @@
 Gwadar-SWDP integration
 =======================
 
-The block is handed to chip integration as one flat macro, ``gwadar_swdp``. Every view comes from one routed database and one extraction. ``make handoff`` writes them to ``build/handoff``, and the views that an integrator reads as text are committed in ``handoff/`` with a manifest. The manifest names the run, the database with its checksum and the extraction, and gives a checksum for each view, so ``sha256sum -c MANIFEST`` in either folder checks the views that are present. The figures in this note come from run F10, the database of the committed views, unless another run is named. F10 is F9's detailed route taken through the ECO stage of commit 213b8e0 (runs/mended_layout.rst).
+The block is handed to chip integration as one flat macro, ``gwadar_swdp``. Every view comes from one routed database and one extraction. ``make handoff`` writes them to ``build/handoff``, and the views that an integrator reads as text are committed in ``handoff/`` with a manifest. The manifest names the run, the database with its checksum and the extraction, and gives a checksum for each view, so ``sha256sum -c MANIFEST`` in either folder checks the views that are present. The figures in this note come from run F10 unless another run is named. The committed views are those of run F11, release 1.0's signed-off database, which is F10's with the driver of one net resized by the ECO stage of commit 43e9c3b. F11's trunk report equals F10's within 0.1 ps, its IR drop and scan shift figures equal F10's, and its sign-off passed where F10's failed only on that net's slew (runs/mended_layout.rst).
 
-Release 1.1 adds the capture mode. Its ECO added and resized no cell of F10's database (run X4), so every figure here holds for both releases. ``make handoff-capture`` writes 1.1's views to ``build/handoff_capture``. They equal 1.0's views of the same database but for their first line, the trunk report's database and extraction checksums, and the capture constraints, ``gwadar_swdp_capture.sdc``, which only 1.1 has. The views committed in ``handoff/capture/`` with their own manifest are those of run X3 on F9's database, so they do not describe F10's layout. Neither release is signed off. F10's sign-off run failed only its electrical check, with two pins at 320.3 and 320.2 ps of slew at FF where the limit is 320 ps, and release 1.1 has no sign-off run on F10's database.
+Release 1.1 adds the capture mode. Its ECO added and resized no cell of F11's database (run X5), so every figure here holds for both releases. ``make handoff-capture`` writes 1.1's views to ``build/handoff_capture``. They equal 1.0's views of the same database but for their first line, the trunk report's database and extraction checksums, and the capture constraints, ``gwadar_swdp_capture.sdc``, which only 1.1 has. The views committed in ``handoff/capture/`` with their own manifest are run X5's. Release 1.0 is signed off on F11 and release 1.1 on X5.
 
 Views
 -----
