@@ -58,7 +58,7 @@ The SRAM views are typical only, so every figure on a path through an SRAM is an
 
 Flat timing across a hierarchy does not apply: the design is one flat level.
 
-CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of 213b8e0 passed in 14 min 35 s while run F10's ECO stage shared the machine.
+CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of 77bf543 passed in 10 min 47 s on an otherwise idle machine, and one of 213b8e0 in 14 min 35 s while run F10's ECO stage shared it.
 
 ## Release 2.0
 
