@@ -27,14 +27,18 @@ model:
 # The layout is rebuilt from the sources to GDS, and the hand-off views are built from it before the
 # sign-off run, which compares them with the committed ones. The project's own checks run beside it
 # on the same database. Afterwards sign-off's parasitics must equal the views' extraction, on which
-# the trunk report was made. Every step runs, and each prints its verdict.
+# the trunk report was made. Release 1.1's capture ECO runs on the same final database beside release
+# 1.0's sign-off, and its own sign-off follows. Every step runs, and each prints its verdict.
 OWN_CHECKS = scan-shift scan-shift-bad reset-xsim reset-xsim-bad trunk-report-bad \
 	cell-mix cell-mix-bad gated-share model-check model-check-bad handoff-spef-check-bad trunk-layers trunk-layers-bad \
 	keepout-check keepout-check-bad
+CAPTURE_THREADS ?= 4
 
 signoff: handoff
 	@mkdir -p build/own
 	@status=0; \
+	$(MAKE) --no-print-directory handoff-capture FLOW_THREADS=$(CAPTURE_THREADS) > build/handoff_capture.log 2>&1 & \
+	capture=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff_full.log 2>&1 & \
 	run=$$!; \
 	$(MAKE) --no-print-directory signoff-own FLOW_THREADS=4 NETLIST_THREADS=4 || status=1; \
@@ -44,6 +48,8 @@ signoff: handoff
 	then echo "PASS handoff-spef-check"; else echo "FAIL handoff-spef-check (build/own/handoff-spef-check.log)"; status=1; fi; \
 	if grep -q "^Verdict     PASS" build/handoff/gwadar_swdp_trunk.txt; \
 	then echo "PASS trunk-report"; else echo "FAIL trunk-report (build/handoff/gwadar_swdp_trunk.txt)"; status=1; fi; \
+	if wait $$capture; then echo "PASS handoff-capture"; else echo "FAIL handoff-capture (build/handoff_capture.log)"; status=1; fi; \
+	$(MAKE) --no-print-directory signoff-capture || status=1; \
 	exit $$status
 
 signoff-own:

@@ -104,7 +104,7 @@ The ingress keeps the start address of its next TLP. When the synchronized write
 Requests and grants
 ~~~~~~~~~~~~~~~~~~~
 
-Each ingress presents at most one request a cycle to ``swdp_alloc``: its ring head or its oldest parked entry, in turn while neither is granted. A ring head that is not complete asks as cut-through. The allocator decides a grant within the cycle, and the grant steers the SRAM read address of the same cycle, so the grant register and the SRAM's address capture share one edge.
+Each ingress presents two requests to ``swdp_alloc`` in every cycle, each from a register of its own: its ring head and its oldest parked entry. A ring head that is not complete asks as cut-through, and a parked entry always asks as store-and-forward. After any grant to the ingress both requests drop for one cycle. The allocator decides a grant within the cycle, and the grant steers the SRAM read address of the same cycle, so the grant register and the SRAM's address capture share one edge.
 
 A grant to egress d needs all of these:
 
@@ -115,7 +115,13 @@ A grant to egress d needs all of these:
 - the egress flow-control permit of d is set;
 - the duplicate enable registers show the crossbar region and the source port region clocked at the coming edge.
 
-The configuration unit is a sixth requester that shares crossbar input 0 with ingress 0. In each cycle the input 0 arbiter chooses only between those of the two requests that can be granted in that cycle, which means their egress or the configuration unit's sink is free and accepting, the credits suffice and the input is free. When both can be granted, the one whose turn it is goes, and the turn passes to the other after each grant on input 0, and only on grants. A request that cannot be granted therefore never keeps the other from being seen, and neither does ingress 0's alternation between its ring head and its oldest parked entry. The choice is made within the grant cycle, so grant to SRAM read address stays within one cycle. A fifth allocator grants TLPs to the configuration unit when it can take one of that class.
+The configuration unit presents two more requests, from its completion holder and its posted holder, and shares crossbar input 0 with ingress 0. Before the egress allocators, each input chooses one of its requests, and it chooses only among those that can be granted in that cycle, which means their egress or the configuration unit's sink is free and accepting, the credits suffice and the input is free. Three turns decide when two can be granted:
+
+- an ingress's ring head against its parked entry, passing to the other at each grant of either,
+- the completion holder against the posted holder, passing at each grant of either,
+- ingress 0 against the configuration unit on input 0, passing at each grant on input 0.
+
+A turn passes on grants alone, so a request that cannot be granted never keeps another from being seen, however long other traffic keeps its own egress busy. The chosen request then meets the egress's round robin. The choice is made within the grant cycle, so grant to SRAM read address stays within one cycle. A fifth allocator grants TLPs to the configuration unit when it can take one of that class.
 
 Credits for the whole TLP are taken at the grant. When a cut-through TLP ends aborted, the ingress reports it with its last read, and the allocator takes its credits back from the consumed counts.
 
@@ -134,12 +140,12 @@ Buffer space and slots are freed in order. The freed pointer moves past a TLP on
 Parking
 ~~~~~~~
 
-A non-posted TLP at the ring head that is complete and is not granted when it asks is copied into a free holding entry. Its ring space and slot are then freed, and the TLPs behind it go on. Because the link layer keeps at most ``NP_ENTRIES`` unreleased non-posted TLPs in the block, a holding entry is always free when one is needed. A parked TLP asks again from its entry. The ingress presents its ring head and its oldest parked entry in turn, so a parked TLP never holds up the ring head and the ring head never holds up a parked TLP. A younger parked TLP waits behind the older one, which non-posted ordering allows, and the interface leaves the order between parked TLPs free.
+A non-posted TLP at the ring head that is complete and is not granted when it asks is copied into a free holding entry. Its ring space and slot are then freed, and the TLPs behind it go on. Because the link layer keeps at most ``NP_ENTRIES`` unreleased non-posted TLPs in the block, a holding entry is always free when one is needed. A parked TLP asks again from its entry, beside the ring head, so a parked TLP never holds up the ring head and the ring head never holds up a parked TLP. A younger parked TLP waits behind the older one, which non-posted ordering allows, and the interface leaves the order between parked TLPs free.
 
 Configuration unit
 ~~~~~~~~~~~~~~~~~~
 
-The configuration unit takes whole TLPs from the narrow crossbar output: Type 0 configuration requests and broadcast messages from port 0, PME_TO_Ack from ports 1 to 3, and every unroutable non-posted request. It holds a completion holder and a posted holder, so a completion that waits for credits never holds up a posted message and the reverse. Its allocator grants a non-posted request only while the completion holder is free, and a posted message only while the posted holder is free. While the posted holder has copies of a broadcast from port 0 still to send, ingress 0's ring head does not ask at all, so it neither takes a grant nor parks, and nothing from port 0 passes the message.
+The configuration unit takes whole TLPs from the narrow crossbar output: Type 0 configuration requests and broadcast messages from port 0, PME_TO_Ack from ports 1 to 3, and every unroutable non-posted request. It holds a completion holder and a posted holder, and each asks for crossbar input 0 with a request of its own, so a completion that waits for credits never holds up a posted message and the reverse. At the grant the unit registers only which holder was granted, and the beat is selected from that holder in the next cycle, so the grant does not reach the 128 data bits. The holder keeps its contents until the beat has gone, since a new TLP needs several cycles to reach it. Its allocator grants a non-posted request only while the completion holder is free, and a posted message only while the posted holder is free. While the posted holder has copies of a broadcast from port 0 still to send, ingress 0's ring head does not ask at all, so it neither takes a grant nor parks, and nothing from port 0 passes the message.
 
 Latency budget
 ~~~~~~~~~~~~~~

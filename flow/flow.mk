@@ -193,7 +193,7 @@ final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
 CTS_SCRIPT ?= flow/cts.tcl
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/scan_feed.tcl flow/test_mode_feed.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/clock_straps.tcl flow/clock_trunk.tcl flow/scan_feed.tcl flow/test_mode_feed.tcl \
 		flow/ready_tree.tcl flow/corners.tcl constraints/func.sdc constraints/flow.sdc constraints/crossings.sdc $(CTS_SCRIPT)
 	@mkdir -p $(BUILD)/reports
 	env CTS_INPUT=$< $(STAGE_TCL) $(CTS_SCRIPT) > $(BUILD)/cts.log 2>&1 || { grep -v 'STA-1[12]' $(BUILD)/cts.log | tail -40; exit 1; }
@@ -224,9 +224,11 @@ ECO_ENV = env ECO_INPUT=$(FLOW_RESULTS)/$(ECO_SOURCE).odb OPENROAD=$(OPENROAD) F
 	ECO_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')"
 
 # Register clock pins over ECO_PIN_SLEW (ps at TT) are moved to the nearest leaf of their tree, 5 ps
-# under sign-off's limit, and the cells of ECO_MOVES are moved before the first repair.
+# under sign-off's limit. A list of named cells to move or resize before the first repair can be given
+# as ECO_MOVES. flow/eco_moves.txt is the list of run F11's layout, which ran at commit 43e9c3b, and
+# names cells that no other layout holds.
 ECO_PIN_SLEW ?= 55
-ECO_MOVES ?= flow/eco_moves.txt
+ECO_MOVES ?=
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/$(ECO_SOURCE).odb $(ECO_TCL) flow/corners.tcl constraints/func.sdc \
 		constraints/crossings.sdc constraints/shift.sdc $(ECO_MOVES)

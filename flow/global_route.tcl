@@ -27,7 +27,9 @@ report_slack "global route"
 # REPAIR ON GLOBAL ROUTES
 # Slew and capacitance first, then setup and hold. Each round is legalized and its nets routed again.
 set cells_before [llength [$block getInsts]]
-repair_design
+# F10's sign-off read 320.3 ps of slew at FF against the limit of 320 on a net that this repair had
+# left just under it, and the ECO's later edits pushed it over. A margin of 10% keeps room for them.
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt

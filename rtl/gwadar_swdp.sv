@@ -176,6 +176,11 @@ module gwadar_swdp #(
   logic [3:0]        req_single;
   logic [3:0]        req_cut_through;
   logic [3:0]        grant;
+  logic [3:0]        park_req_valid;
+  logic [3:0][2:0]   park_req_dest;
+  logic [3:0][8:0]   park_req_data_credits;
+  logic [3:0]        park_req_single;
+  logic [3:0]        park_grant;
   logic [3:0]        read_permit;
   logic [3:0]        last_read;
   logic [3:0]        last_abort;
@@ -222,12 +227,15 @@ module gwadar_swdp #(
   logic              cfg_taken;
   logic [2:0]        cfg_accept;
   logic              bcast_hold;
-  logic              cfg_req_valid;
-  logic [1:0]        cfg_req_dest;
-  logic [1:0]        cfg_req_class;
-  logic [8:0]        cfg_req_data_credits;
-  logic              cfg_req_single;
-  logic              cfg_grant;
+  logic              cfg_cpl_req_valid;
+  logic [1:0]        cfg_cpl_req_dest;
+  logic [8:0]        cfg_cpl_req_data_credits;
+  logic              cfg_cpl_req_single;
+  logic              cfg_cpl_grant;
+  logic              cfg_posted_req_valid;
+  logic [1:0]        cfg_posted_req_dest;
+  logic              cfg_posted_req_single;
+  logic              cfg_posted_grant;
   logic              cfg_read_permit;
   logic              cfg_last_read;
   logic              cfg_beat_valid;
@@ -373,6 +381,11 @@ module gwadar_swdp #(
       .req_single       (req_single[p]),
       .req_cut_through  (req_cut_through[p]),
       .grant            (grant[p]),
+      .park_req_valid        (park_req_valid[p]),
+      .park_req_dest         (park_req_dest[p]),
+      .park_req_data_credits (park_req_data_credits[p]),
+      .park_req_single       (park_req_single[p]),
+      .park_grant            (park_grant[p]),
       .read_permit      (read_permit[p]),
       .last_read        (last_read[p]),
       .last_abort       (last_abort[p]),
@@ -438,16 +451,24 @@ module gwadar_swdp #(
     .req_single           (req_single),
     .req_cut_through      (req_cut_through),
     .grant                (grant),
+    .park_req_valid       (park_req_valid),
+    .park_req_dest        (park_req_dest),
+    .park_req_data_credits (park_req_data_credits),
+    .park_req_single      (park_req_single),
+    .park_grant           (park_grant),
     .read_permit          (read_permit),
     .last_read            (last_read),
     .last_abort           (last_abort),
-    .cfg_req_valid        (cfg_req_valid),
-    .cfg_req_dest         (cfg_req_dest),
-    .cfg_req_class        (cfg_req_class),
-    .cfg_req_data_credits (cfg_req_data_credits),
-    .cfg_req_single       (cfg_req_single),
+    .cfg_cpl_req_valid    (cfg_cpl_req_valid),
+    .cfg_cpl_req_dest     (cfg_cpl_req_dest),
+    .cfg_cpl_req_data_credits (cfg_cpl_req_data_credits),
+    .cfg_cpl_req_single   (cfg_cpl_req_single),
+    .cfg_cpl_grant        (cfg_cpl_grant),
+    .cfg_posted_req_valid (cfg_posted_req_valid),
+    .cfg_posted_req_dest  (cfg_posted_req_dest),
+    .cfg_posted_req_single (cfg_posted_req_single),
+    .cfg_posted_grant     (cfg_posted_grant),
     .cfg_last_read        (cfg_last_read),
-    .cfg_grant            (cfg_grant),
     .cfg_read_permit      (cfg_read_permit),
     .cfg_accept           (cfg_accept),
     .cfg_taken            (cfg_taken),
@@ -506,12 +527,15 @@ module gwadar_swdp #(
     .cfg_taken            (cfg_taken),
     .cfg_accept           (cfg_accept),
     .bcast_hold           (bcast_hold),
-    .cfg_req_valid        (cfg_req_valid),
-    .cfg_req_dest         (cfg_req_dest),
-    .cfg_req_class        (cfg_req_class),
-    .cfg_req_data_credits (cfg_req_data_credits),
-    .cfg_req_single       (cfg_req_single),
-    .cfg_grant            (cfg_grant),
+    .cpl_req_valid        (cfg_cpl_req_valid),
+    .cpl_req_dest         (cfg_cpl_req_dest),
+    .cpl_req_data_credits (cfg_cpl_req_data_credits),
+    .cpl_req_single       (cfg_cpl_req_single),
+    .cpl_grant            (cfg_cpl_grant),
+    .posted_req_valid     (cfg_posted_req_valid),
+    .posted_req_dest      (cfg_posted_req_dest),
+    .posted_req_single    (cfg_posted_req_single),
+    .posted_grant         (cfg_posted_grant),
     .cfg_read_permit      (cfg_read_permit),
     .cfg_last_read        (cfg_last_read),
     .beat_valid           (cfg_beat_valid),
@@ -537,7 +561,8 @@ module gwadar_swdp #(
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       port_busy[d] = ingress_busy[d] | ~egress_empty[d] | egress_active[d];
-      port_wake[d] = cfg_req_valid & (cfg_req_dest == 2'(d));
+      port_wake[d] = (cfg_cpl_req_valid & (cfg_cpl_req_dest == 2'(d)))
+                   | (cfg_posted_req_valid & (cfg_posted_req_dest == 2'(d)));
       for (int i = 0; i < 4; i++) begin
         port_wake[d] = port_wake[d] | ingress_egress_wanted[i][d];
       end
@@ -545,7 +570,7 @@ module gwadar_swdp #(
   end
 
   assign xbar_region_busy = alloc_busy | xbar_busy | credit_busy;
-  assign xbar_region_wake = (ingress_xbar_wanted != '0) | cfg_req_valid;
+  assign xbar_region_wake = (ingress_xbar_wanted != '0) | cfg_cpl_req_valid | cfg_posted_req_valid;
 
   swdp_clock_ctrl u_clock_ctrl (
     .clock       (core_clock),

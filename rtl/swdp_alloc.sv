@@ -13,18 +13,26 @@ module swdp_alloc (
   input  logic [3:0]       req_single,
   input  logic [3:0]       req_cut_through,
   output logic [3:0]       grant,
+  input  logic [3:0]       park_req_valid,
+  input  logic [3:0][2:0]  park_req_dest,
+  input  logic [3:0][8:0]  park_req_data_credits,
+  input  logic [3:0]       park_req_single,
+  output logic [3:0]       park_grant,
   output logic [3:0]       read_permit,
   input  logic [3:0]       last_read,
   input  logic [3:0]       last_abort,
 
   // CONFIGURATION UNIT
-  input  logic             cfg_req_valid,
-  input  logic [1:0]       cfg_req_dest,
-  input  logic [1:0]       cfg_req_class,
-  input  logic [8:0]       cfg_req_data_credits,
-  input  logic             cfg_req_single,
+  input  logic             cfg_cpl_req_valid,
+  input  logic [1:0]       cfg_cpl_req_dest,
+  input  logic [8:0]       cfg_cpl_req_data_credits,
+  input  logic             cfg_cpl_req_single,
+  output logic             cfg_cpl_grant,
+  input  logic             cfg_posted_req_valid,
+  input  logic [1:0]       cfg_posted_req_dest,
+  input  logic             cfg_posted_req_single,
+  output logic             cfg_posted_grant,
   input  logic             cfg_last_read,
-  output logic             cfg_grant,
   output logic             cfg_read_permit,
   input  logic [2:0]       cfg_accept,
   input  logic             cfg_taken,
@@ -46,6 +54,9 @@ module swdp_alloc (
 );
 
   localparam int CLASSES = 3;
+  localparam logic [1:0] CLASS_POSTED = 2'd0;
+  localparam logic [1:0] CLASS_NON_POSTED = 2'd1;
+  localparam logic [1:0] CLASS_COMPLETION = 2'd2;
 
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] first);
     logic [3:0] result;
@@ -88,20 +99,32 @@ module swdp_alloc (
     return {high, mid, low};
   endfunction
 
-  // INPUT 0 SHARING
-  // Ingress 0 and the configuration unit take turns at crossbar input 0. Only a
-  // requester that can be granted in this cycle is chosen, and the turn passes
-  // on grants alone, so a request that cannot be granted never hides the other.
-  localparam int ASKERS = 5;                          // ingress 0 to 3, then the configuration unit
+  // REQUESTERS AND INPUT CHOICE
+  // Each input has several requesters: an ingress's ring head and its oldest
+  // parked entry, and on input 0 also the configuration unit's completion and
+  // posted holders. Only a requester that can be granted in this cycle is
+  // chosen, and each turn passes on grants alone, so a request that cannot be
+  // granted never hides another that can.
+  localparam int ASKERS = 10;
+  localparam int PARKED = 4;                          // first parked entry
+  localparam int CPL = 8;
+  localparam int POSTED = 9;
 
+  logic [3:0]              parked_first_q;
+  logic                    posted_first_q;
   logic                    cfg_first_q;
+  logic [3:0]              pick_parked;
+  logic                    pick_posted;
   logic                    pick_cfg;
   logic                    port0_can;
   logic                    cfg_can;
+  logic [ASKERS-1:0]       ask_can;
+  logic [ASKERS-1:0]       chosen;
   logic [ASKERS-1:0]       ask_valid;
   logic [ASKERS-1:0][2:0]  ask_dest;
   logic [ASKERS-1:0][1:0]  ask_class;
   logic [ASKERS-1:0][8:0]  ask_credits;
+  logic [ASKERS-1:0]       ask_single;
   logic [ASKERS-1:0]       ask_cut;
   logic [ASKERS-1:0]       ask_source_on;
   logic [3:0][2:0]         rq_dest;
@@ -109,24 +132,31 @@ module swdp_alloc (
   logic [3:0][8:0]         rq_credits;
   logic [3:0]              rq_single;
 
-  assign ask_valid = {cfg_req_valid, req_valid};
-  assign ask_dest = {{1'b0, cfg_req_dest}, req_dest};
-  assign ask_class = {cfg_req_class, req_class};
-  assign ask_credits = {cfg_req_data_credits, req_data_credits};
-  assign ask_cut = {1'b0, req_cut_through};
-  assign ask_source_on = {1'b1, en_port_dup};
+  function automatic int input_of(input int asker);
+    return (asker >= CPL) ? 0 : asker % 4;
+  endfunction
+
+  assign ask_valid = {cfg_posted_req_valid, cfg_cpl_req_valid, park_req_valid, req_valid};
+  assign ask_dest = {{1'b0, cfg_posted_req_dest}, {1'b0, cfg_cpl_req_dest}, park_req_dest, req_dest};
+  assign ask_class = {CLASS_POSTED, CLASS_COMPLETION, {4{CLASS_NON_POSTED}}, req_class};
+  assign ask_credits = {9'd0, cfg_cpl_req_data_credits, park_req_data_credits, req_data_credits};
+  assign ask_single = {cfg_posted_req_single, cfg_cpl_req_single, park_req_single, req_single};
+  assign ask_cut = {6'd0, req_cut_through};
+  assign ask_source_on = {2'b11, en_port_dup, en_port_dup};
 
   // fields of the request that holds each input
   always_comb begin
-    rq_dest = req_dest;
-    rq_class = req_class;
-    rq_credits = req_data_credits;
-    rq_single = req_single;
-    if (pick_cfg) begin
-      rq_dest[0] = {1'b0, cfg_req_dest};
-      rq_class[0] = cfg_req_class;
-      rq_credits[0] = cfg_req_data_credits;
-      rq_single[0] = cfg_req_single;
+    rq_dest = '0;
+    rq_class = '0;
+    rq_credits = '0;
+    rq_single = '0;
+    for (int a = 0; a < ASKERS; a++) begin
+      if (chosen[a]) begin
+        rq_dest[input_of(a)] = ask_dest[a];
+        rq_class[input_of(a)] = ask_class[a];
+        rq_credits[input_of(a)] = ask_credits[a];
+        rq_single[input_of(a)] = ask_single[a];
+      end
     end
   end
 
@@ -227,6 +257,7 @@ module swdp_alloc (
   logic [3:0]             sink_eligible;
   logic [3:0]             sink_winner;
   logic [3:0]             grant_any;
+  logic [ASKERS-1:0]      granted;
   logic [ASKERS-1:0]      sink_class_ok;
   logic [ASKERS-1:0]      ask_input_free;
 
@@ -239,7 +270,9 @@ module swdp_alloc (
         default: sink_class_ok[i] = 1'b0;
       endcase
     end
-    ask_input_free = {~input_busy_q[0], ~input_busy_q};
+    for (int a = 0; a < ASKERS; a++) begin
+      ask_input_free[a] = ~input_busy_q[input_of(a)];
+    end
   end
 
   always_comb begin
@@ -254,33 +287,56 @@ module swdp_alloc (
       sink_can_win[i] = ask_valid[i] & (ask_dest[i] == 3'd4) & ask_input_free[i] & ask_source_on[i] & en_xbar_dup
                       & ~sink_busy_q & sink_class_ok[i];
     end
-    port0_can = sink_can_win[0];
-    cfg_can = sink_can_win[4];
-    for (int d = 0; d < 4; d++) begin
-      port0_can = port0_can | can_win[d][0];
-      cfg_can = cfg_can | can_win[d][4];
-    end
   end
 
-  assign pick_cfg = cfg_can & (cfg_first_q | ~port0_can);
+  always_comb begin
+    for (int a = 0; a < ASKERS; a++) begin
+      ask_can[a] = sink_can_win[a];
+      for (int d = 0; d < 4; d++) begin
+        ask_can[a] = ask_can[a] | can_win[d][a];
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      pick_parked[i] = ask_can[PARKED + i] & (parked_first_q[i] | ~ask_can[i]);
+    end
+    pick_posted = ask_can[POSTED] & (posted_first_q | ~ask_can[CPL]);
+    port0_can = ask_can[0] | ask_can[PARKED];
+    cfg_can = ask_can[CPL] | ask_can[POSTED];
+    pick_cfg = cfg_can & (cfg_first_q | ~port0_can);
+    for (int i = 0; i < 4; i++) begin
+      chosen[i] = ~pick_parked[i] & ~((i == 0) & pick_cfg);
+      chosen[PARKED + i] = pick_parked[i] & ~((i == 0) & pick_cfg);
+    end
+    chosen[CPL] = pick_cfg & ~pick_posted;
+    chosen[POSTED] = pick_cfg & pick_posted;
+  end
 
   always_comb begin
+    eligible = '0;
+    sink_eligible = '0;
+    for (int a = 0; a < ASKERS; a++) begin
+      for (int d = 0; d < 4; d++) begin
+        eligible[d][input_of(a)] = eligible[d][input_of(a)] | (chosen[a] & can_win[d][a]);
+      end
+      sink_eligible[input_of(a)] = sink_eligible[input_of(a)] | (chosen[a] & sink_can_win[a]);
+    end
     for (int d = 0; d < 4; d++) begin
-      eligible[d] = can_win[d][3:0];
-      eligible[d][0] = pick_cfg ? can_win[d][4] : can_win[d][0];
       winner[d] = round_robin(eligible[d], round_robin_q[d]);
     end
-    sink_eligible = sink_can_win[3:0];
-    sink_eligible[0] = pick_cfg ? sink_can_win[4] : sink_can_win[0];
     sink_winner = round_robin(sink_eligible, sink_round_robin_q);
     grant_any = sink_winner;
     for (int d = 0; d < 4; d++) begin
       grant_any = grant_any | winner[d];
     end
+    for (int a = 0; a < ASKERS; a++) begin
+      granted[a] = chosen[a] & grant_any[input_of(a)];
+    end
   end
 
-  assign grant = {grant_any[3:1], grant_any[0] & ~pick_cfg};
-  assign cfg_grant = grant_any[0] & pick_cfg;
+  assign grant = granted[3:0];
+  assign park_grant = granted[PARKED +: 4];
+  assign cfg_cpl_grant = granted[CPL];
+  assign cfg_posted_grant = granted[POSTED];
 
   // ARBITER STATE
   always_ff @(posedge clock) begin
@@ -288,6 +344,8 @@ module swdp_alloc (
       round_robin_q <= '0;
       sink_round_robin_q <= '0;
       cfg_first_q <= 1'b0;
+      parked_first_q <= '0;
+      posted_first_q <= 1'b0;
     end else begin
       for (int d = 0; d < 4; d++) begin
         if (winner[d] != 4'd0) begin
@@ -299,6 +357,14 @@ module swdp_alloc (
       end
       if (grant_any[0]) begin
         cfg_first_q <= ~pick_cfg;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (granted[i] | granted[PARKED + i]) begin
+          parked_first_q[i] <= ~granted[PARKED + i];
+        end
+      end
+      if (granted[CPL] | granted[POSTED]) begin
+        posted_first_q <= ~granted[POSTED];
       end
     end
   end
@@ -453,7 +519,9 @@ module swdp_alloc (
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
-      won[d] = {winner[d][0] & pick_cfg, winner[d][3:1], winner[d][0] & ~pick_cfg};
+      for (int a = 0; a < ASKERS; a++) begin
+        won[d][a] = chosen[a] & winner[d][input_of(a)];
+      end
     end
   end
 

@@ -19,12 +19,15 @@ module swdp_config #(
   output logic                 bcast_hold,
 
   // CROSSBAR INPUT 0
-  output logic                 cfg_req_valid,
-  output logic [1:0]           cfg_req_dest,
-  output logic [1:0]           cfg_req_class,
-  output logic [8:0]           cfg_req_data_credits,
-  output logic                 cfg_req_single,
-  input  logic                 cfg_grant,
+  output logic                 cpl_req_valid,
+  output logic [1:0]           cpl_req_dest,
+  output logic [8:0]           cpl_req_data_credits,
+  output logic                 cpl_req_single,
+  input  logic                 cpl_grant,
+  output logic                 posted_req_valid,
+  output logic [1:0]           posted_req_dest,
+  output logic                 posted_req_single,
+  input  logic                 posted_grant,
   input  logic                 cfg_read_permit,
   output logic                 cfg_last_read,
   output logic                 beat_valid,
@@ -408,14 +411,14 @@ module swdp_config #(
     end
   end
 
-  // REQUEST AND BEAT REGISTER
-  logic       request_posted_q;
+  // REQUESTS
+  // Both holders ask side by side, and the allocator chooses between them.
+  logic       cfg_grant;
   logic       stream_q;            // second beat still to send
   logic       stream_posted_q;
   logic       posted_pending;
-  logic       choose_posted;
+  logic       granted_single;
   logic [1:0] posted_dest;
-  logic       request_next;
 
   assign posted_pending = posted_copies_q != 4'd0;
   assign posted_dest = posted_copies_q[0] ? 2'd0
@@ -423,51 +426,67 @@ module swdp_config #(
                      : posted_copies_q[2] ? 2'd2
                      : 2'd3;
 
-  // Alternate between the holders while neither is granted, so a completion
-  // without credits never holds up a posted message and the reverse.
-  assign choose_posted = posted_pending & (~cpl_valid_q | (cfg_req_valid & ~request_posted_q));
-  assign request_next = ~cfg_grant & ~stream_q & (cpl_valid_q | posted_pending);
-  assign posted_granted = (cfg_grant & request_posted_q) ? (4'b0001 << cfg_req_dest) : 4'b0000;
-  assign cpl_done = (cfg_grant & ~request_posted_q & cfg_req_single)
-                  | (stream_q & ~stream_posted_q & cfg_read_permit);
+  assign cfg_grant = cpl_grant | posted_grant;
+  assign granted_single = posted_grant ? posted_req_single : cpl_req_single;
+  assign posted_granted = posted_grant ? (4'b0001 << posted_req_dest) : 4'b0000;
+  assign cpl_done = (cpl_grant & cpl_req_single) | (stream_q & ~stream_posted_q & cfg_read_permit);
   assign posted_busy = posted_pending | (stream_q & stream_posted_q);
   assign cfg_last_read = stream_q & cfg_read_permit;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      cfg_req_valid <= 1'b0;
+      cpl_req_valid <= 1'b0;
+      posted_req_valid <= 1'b0;
       stream_q <= 1'b0;
-      beat_valid <= 1'b0;
     end else begin
-      cfg_req_valid <= request_next;
-      stream_q <= (cfg_grant & ~cfg_req_single) | (stream_q & ~cfg_read_permit);
-      beat_valid <= cfg_grant | cfg_last_read;
+      cpl_req_valid <= ~cfg_grant & ~stream_q & cpl_valid_q;
+      posted_req_valid <= ~cfg_grant & ~stream_q & posted_pending;
+      stream_q <= (cfg_grant & ~granted_single) | (stream_q & ~cfg_read_permit);
     end
   end
 
   always_ff @(posedge clock) begin
-    request_posted_q <= choose_posted;
-    cfg_req_dest <= choose_posted ? posted_dest : cpl_dest_q;
-    cfg_req_class <= choose_posted ? CLASS_POSTED : CLASS_COMPLETION;
-    cfg_req_data_credits <= {8'd0, ~choose_posted & cpl_with_data_q};
-    cfg_req_single <= choose_posted ? ~posted_two_beats_q : ~cpl_with_data_q;
+    cpl_req_dest <= cpl_dest_q;
+    cpl_req_data_credits <= {8'd0, cpl_with_data_q};
+    cpl_req_single <= ~cpl_with_data_q;
+    posted_req_dest <= posted_dest;
+    posted_req_single <= ~posted_two_beats_q;
     if (cfg_grant) begin
-      stream_posted_q <= request_posted_q;
+      stream_posted_q <= posted_grant;
     end
   end
 
-  // The data path does not wait for the grant: the first beat is loaded in
-  // every cycle without a stream, and beat_valid alone marks the grant.
+  // BEAT REGISTER
+  // Only the beat's source is registered at the grant, so the grant reaches a
+  // few flops and not the data bits. The holder keeps its contents until the
+  // beat has gone, because a new TLP needs several cycles to reach it.
+  logic beat_valid_q;
+  logic beat_posted_q;
+  logic beat_second_q;
+  logic beat_end_q;
+
   always_ff @(posedge clock) begin
-    if (stream_q) begin
-      beat_data <= {96'd0, stream_posted_q ? posted_digest_q : cpl_data_q};
+    if (reset) begin
+      beat_valid_q <= 1'b0;
     end else begin
-      beat_data <= request_posted_q ? posted_header_q : {32'd0, cpl_header};
-      beat_dest <= cfg_req_dest;
+      beat_valid_q <= cfg_grant | cfg_last_read;
     end
-    beat_start <= ~stream_q;
-    beat_end <= stream_q | cfg_req_single;
   end
+
+  always_ff @(posedge clock) begin
+    beat_posted_q <= stream_q ? stream_posted_q : posted_grant;
+    beat_second_q <= stream_q;
+    beat_end_q <= stream_q | granted_single;
+    if (~stream_q) begin
+      beat_dest <= posted_grant ? posted_req_dest : cpl_req_dest;
+    end
+  end
+
+  assign beat_valid = beat_valid_q;
+  assign beat_start = ~beat_second_q;
+  assign beat_end = beat_end_q;
+  assign beat_data = beat_second_q ? {96'd0, beat_posted_q ? posted_digest_q : cpl_data_q}
+                   : beat_posted_q ? posted_header_q : {32'd0, cpl_header};
 
   // STATUS
   assign cfg_taken = taken_q;

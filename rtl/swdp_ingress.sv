@@ -36,6 +36,11 @@ module swdp_ingress #(
   output logic                           req_single,
   output logic                           req_cut_through,
   input  logic                           grant,
+  output logic                           park_req_valid,
+  output logic [2:0]                     park_req_dest,
+  output logic [8:0]                     park_req_data_credits,
+  output logic                           park_req_single,
+  input  logic                           park_grant,
   input  logic                           read_permit,
   output logic                           last_read,
   output logic                           last_abort,
@@ -439,8 +444,6 @@ module swdp_ingress #(
   logic [8:0]             req_credits_q;
   logic                   req_single_q;
   logic                   req_cut_q;
-  logic                   req_hold_q;         // from a holding entry
-  logic                   req_entry_q;
   logic [7:0]             req_start_q;
   logic [7:0]             req_finish_q;
   logic [5:0]             req_extent_q;
@@ -449,7 +452,17 @@ module swdp_ingress #(
   logic                   req_convert_q;
   logic                   req_non_posted_q;
   logic                   req_count_q;
-  logic                   rotate_q;           // parked entry goes first
+
+  logic                   park_req_valid_q;
+  logic                   park_req_entry_q;
+  logic [2:0]             park_req_dest_q;
+  logic [8:0]             park_req_credits_q;
+  logic                   park_req_single_q;
+  logic [2:0]             park_req_extent_q;
+  logic [1:0]             park_req_kind_q;
+  logic                   park_req_convert_q;
+  logic                   park_req_count_q;
+  logic                   granted;
 
   // STREAM, PARKING AND DROP STATE
   logic                   stream_active_q;
@@ -476,14 +489,12 @@ module swdp_ingress #(
   logic head_ready;
   logic park_possible;
   logic park_start;
-  logic pick_parked;
-  logic pick_head;
 
   assign broadcast_block = (PORT == 0) & (bcast_wait_q | bcast_hold);
   assign parked_ready = (hold_valid_q != '0) & ~(stream_active_q & stream_hold_q & (stream_entry_q == parked_index));
 
   // An NP head that asked as store-and-forward and lost is parked.
-  assign park_possible = req_valid_q & ~req_hold_q & ~req_cut_q & req_non_posted_q & ~park_active_q
+  assign park_possible = req_valid_q & ~req_cut_q & req_non_posted_q & ~park_active_q
                        & parked_any_free & ~(stream_active_q & ~stream_hold_q);
   assign park_start = park_possible & ~grant;
 
@@ -492,50 +503,43 @@ module swdp_ingress #(
                     & ~broadcast_block
                     & (candidate_complete | (~head_chance_q & ~stream_active_q & (candidate.dest != DEST_CONFIG)));
 
-  assign pick_parked = parked_ready & (rotate_q | ~head_ready);
-  assign pick_head = head_ready & ~pick_parked;
+  // The ring head and the oldest parked entry ask side by side, and the
+  // allocator chooses between them. After any grant both wait a cycle.
+  assign granted = grant | park_grant;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       req_valid_q <= 1'b0;
-      rotate_q <= 1'b0;
+      park_req_valid_q <= 1'b0;
     end else begin
-      req_valid_q <= ~grant & (pick_parked | pick_head);
-      rotate_q <= ~rotate_q;
+      req_valid_q <= ~granted & head_ready;
+      park_req_valid_q <= ~granted & parked_ready;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (pick_parked) begin
-      req_dest_q <= hold_dest_q[parked_index];
-      req_class_q <= CLASS_NON_POSTED;
-      req_credits_q <= hold_credits_q[parked_index];
-      req_single_q <= hold_extent_q[parked_index] == 3'd1;
-      req_cut_q <= 1'b0;
-      req_hold_q <= 1'b1;
-      req_entry_q <= parked_index;
-      req_extent_q <= {3'd0, hold_extent_q[parked_index]};
-      req_kind_q <= hold_kind_q[parked_index];
-      req_convert_q <= hold_convert_q[parked_index];
-      req_non_posted_q <= 1'b1;
-      req_count_q <= hold_count_q[parked_index];
-    end else begin
-      req_dest_q <= candidate.dest;
-      req_class_q <= candidate.traffic_class;
-      req_credits_q <= candidate.credits;
-      req_single_q <= candidate.extent == 6'd1;
-      req_cut_q <= ~candidate_complete;
-      req_hold_q <= 1'b0;
-      req_entry_q <= 1'b0;
-      req_extent_q <= candidate.extent;
-      req_kind_q <= candidate.kind;
-      req_convert_q <= candidate.convert;
-      req_non_posted_q <= candidate.non_posted;
-      req_count_q <= candidate.count;
-    end
+    req_dest_q <= candidate.dest;
+    req_class_q <= candidate.traffic_class;
+    req_credits_q <= candidate.credits;
+    req_single_q <= candidate.extent == 6'd1;
+    req_cut_q <= ~candidate_complete;
+    req_extent_q <= candidate.extent;
+    req_kind_q <= candidate.kind;
+    req_convert_q <= candidate.convert;
+    req_non_posted_q <= candidate.non_posted;
+    req_count_q <= candidate.count;
     req_start_q <= candidate.start;
     req_finish_q <= candidate.finish;
     req_slot_q <= candidate.slot;
+
+    park_req_entry_q <= parked_index;
+    park_req_dest_q <= hold_dest_q[parked_index];
+    park_req_credits_q <= hold_credits_q[parked_index];
+    park_req_single_q <= hold_extent_q[parked_index] == 3'd1;
+    park_req_extent_q <= hold_extent_q[parked_index];
+    park_req_kind_q <= hold_kind_q[parked_index];
+    park_req_convert_q <= hold_convert_q[parked_index];
+    park_req_count_q <= hold_count_q[parked_index];
   end
 
   // READS
@@ -543,22 +547,20 @@ module swdp_ingress #(
   logic granted_hold;
   logic stream_read;
   logic stream_final;
-  logic final_single;
   logic ring_read;
   logic drop_head;
   logic park_final;
 
-  assign granted_ring = grant & ~req_hold_q;
-  assign granted_hold = grant & req_hold_q;
+  assign granted_ring = grant;
+  assign granted_hold = park_grant;
   assign stream_read = stream_active_q & read_permit & (stream_hold_q | (stream_pointer_q != write_pointer));
   assign stream_final = stream_read & (stream_left_q == 6'd1);
-  assign final_single = grant & req_single_q;
   assign ring_read = (stream_read & ~stream_hold_q) | granted_ring;
   assign park_final = park_active_q & (park_left_q == 3'd1);
 
   // Drops wait for an idle read port, so freeing stays in order and at most
   // one release or count falls in a cycle.
-  assign drop_head = ~queue_empty & candidate_discard & ~stream_active_q & ~park_active_q & ~grant;
+  assign drop_head = ~queue_empty & candidate_discard & ~stream_active_q & ~park_active_q & ~granted;
   assign pop = granted_ring | drop_head | park_final;
 
   assign last_read = stream_final;
@@ -568,7 +570,7 @@ module swdp_ingress #(
   // granted, so the grant does not reach the buffer's read port. The beat is
   // used only when the grant comes.
   assign sram_ren = (stream_read & ~stream_hold_q) | park_active_q
-                  | (req_valid_q & ~req_hold_q & ~stream_active_q);
+                  | (req_valid_q & ~stream_active_q);
   assign sram_raddr = park_active_q   ? park_pointer_q[6:0]
                     : stream_active_q ? stream_pointer_q[6:0]
                     : req_start_q[6:0];
@@ -578,24 +580,24 @@ module swdp_ingress #(
       stream_active_q <= 1'b0;
     end else if (stream_final) begin
       stream_active_q <= 1'b0;
-    end else if (grant & ~req_single_q) begin
+    end else if ((grant & ~req_single_q) | (park_grant & ~park_req_single_q)) begin
       stream_active_q <= 1'b1;
     end
   end
 
-  // Stream fields follow the request register while no stream is active, so
-  // the grant only sets stream_active_q.
+  // Stream fields follow the request registers while no stream is active, and
+  // the parked grant only selects between them.
   always_ff @(posedge clock) begin
     if (~stream_active_q) begin
-      stream_hold_q <= req_hold_q;
-      stream_entry_q <= req_entry_q;
-      stream_pointer_q <= req_hold_q ? 8'd1 : req_start_q + 8'd1;
-      stream_left_q <= req_extent_q - 6'd1;
+      stream_hold_q <= park_grant;
+      stream_entry_q <= park_req_entry_q;
+      stream_pointer_q <= park_grant ? 8'd1 : req_start_q + 8'd1;
+      stream_left_q <= park_grant ? {3'd0, park_req_extent_q} - 6'd1 : req_extent_q - 6'd1;
       stream_slot_q <= req_slot_q;
-      stream_dest_q <= req_dest_q;
-      stream_kind_q <= req_kind_q;
-      stream_non_posted_q <= req_non_posted_q;
-      stream_count_q <= req_count_q;
+      stream_dest_q <= park_grant ? park_req_dest_q : req_dest_q;
+      stream_kind_q <= park_grant ? park_req_kind_q : req_kind_q;
+      stream_non_posted_q <= park_grant | req_non_posted_q;
+      stream_count_q <= park_grant ? park_req_count_q : req_count_q;
     end else if (stream_read) begin
       stream_pointer_q <= stream_pointer_q + 8'd1;
       stream_left_q <= stream_left_q - 6'd1;
@@ -626,7 +628,7 @@ module swdp_ingress #(
       count_q <= pop ? count_after_pop : count_after_push;
       if (pop) begin
         head_chance_q <= 1'b0;
-      end else if (pick_head & ~grant & ~candidate_complete) begin
+      end else if (head_ready & ~granted & ~candidate_complete) begin
         head_chance_q <= 1'b1;
       end
     end
@@ -688,7 +690,7 @@ module swdp_ingress #(
       tag_valid_q <= 1'b0;
       park_tag_valid_q <= 1'b0;
     end else begin
-      tag_valid_q <= stream_read | grant;
+      tag_valid_q <= stream_read | granted;
       park_tag_valid_q <= park_active_q;
     end
   end
@@ -705,15 +707,15 @@ module swdp_ingress #(
       tag_kind_q <= stream_kind_q;
       tag_convert_q <= 1'b0;
     end else begin
-      tag_hold_q <= req_hold_q;
-      tag_entry_q <= req_entry_q;
+      tag_hold_q <= park_grant;
+      tag_entry_q <= park_req_entry_q;
       tag_beat_q <= 2'd0;
       tag_start_q <= 1'b1;
-      tag_end_q <= req_single_q;
+      tag_end_q <= park_grant ? park_req_single_q : req_single_q;
       tag_abort_q <= 1'b0;
-      tag_dest_q <= req_dest_q;
-      tag_kind_q <= req_kind_q;
-      tag_convert_q <= req_convert_q;
+      tag_dest_q <= park_grant ? park_req_dest_q : req_dest_q;
+      tag_kind_q <= park_grant ? park_req_kind_q : req_kind_q;
+      tag_convert_q <= park_grant ? park_req_convert_q : req_convert_q;
     end
     park_tag_last_q <= park_final;
     park_tag_entry_q <= park_entry_q;
@@ -743,7 +745,7 @@ module swdp_ingress #(
         if (park_tag_valid_q & park_tag_last_q & (park_tag_entry_q == 1'(k))) begin
           hold_valid_q[k] <= 1'b1;
         end else if (((stream_final & stream_hold_q & (stream_entry_q == 1'(k)))
-                      | (granted_hold & req_single_q & (req_entry_q == 1'(k))))) begin
+                      | (granted_hold & park_req_single_q & (park_req_entry_q == 1'(k))))) begin
           hold_valid_q[k] <= 1'b0;
         end
       end
@@ -836,9 +838,11 @@ module swdp_ingress #(
   logic       count_event;
   logic       unroutable_q;
 
-  assign release_event = (stream_final & stream_non_posted_q) | (final_single & req_non_posted_q)
+  assign release_event = (stream_final & stream_non_posted_q) | (grant & req_single_q & req_non_posted_q)
+                       | (park_grant & park_req_single_q)
                        | (drop_head & head.non_posted);
-  assign count_event = (stream_final & stream_count_q) | (final_single & req_count_q)
+  assign count_event = (stream_final & stream_count_q) | (grant & req_single_q & req_count_q)
+                     | (park_grant & park_req_single_q & park_req_count_q)
                      | (drop_head & head.count & ~candidate_abort);
   assign release_count = {release_gray_q[1], release_gray_q[1] ^ release_gray_q[0]};
   assign release_next = release_count + 2'd1;
@@ -874,12 +878,16 @@ module swdp_ingress #(
   assign req_data_credits = req_credits_q;
   assign req_single = req_single_q;
   assign req_cut_through = req_cut_q;
+  assign park_req_valid = park_req_valid_q;
+  assign park_req_dest = park_req_dest_q;
+  assign park_req_data_credits = park_req_credits_q;
+  assign park_req_single = park_req_single_q;
   assign unroutable = unroutable_q;
 
-  assign busy = unseen | capture_valid_q | ~queue_empty | req_valid_q | stream_active_q | park_active_q
+  assign busy = unseen | capture_valid_q | ~queue_empty | req_valid_q | park_req_valid_q | stream_active_q | park_active_q
               | tag_valid_q | park_tag_valid_q | beat_valid_q | (hold_valid_q != '0)
               | (freed_pointer != done_pointer_q) | unroutable_q | bcast_wait_q;
-  assign xbar_wanted = unseen | capture_valid_q | ~queue_empty | req_valid_q | (hold_valid_q != '0);
+  assign xbar_wanted = unseen | capture_valid_q | ~queue_empty | req_valid_q | park_req_valid_q | (hold_valid_q != '0);
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin

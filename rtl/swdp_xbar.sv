@@ -39,8 +39,9 @@ module swdp_xbar (
 );
 
   // CONFIGURATION BEAT ALIGNMENT
-  // The configuration unit loads its beat at the grant edge, one cycle ahead
-  // of a buffer read, so one register here puts both on the same timing.
+  // The configuration unit registers its beat's source at the grant edge, one
+  // cycle ahead of a buffer read, so one register here puts both on the same
+  // timing.
   logic         cfg_valid_q;
   logic [127:0] cfg_data_q;
   logic         cfg_start_q;
