@@ -60,10 +60,10 @@ Runs
      - One TLP at a time from every port to every other port (a 64-byte write and a read), 64 idle cycles before each, at eight receive phases. Prints ``FIGURE latency_cycles``, the worst of the 192 samples.
      - DR-03
    * - ``test=contention``
-     - Three ports streaming to one egress with the round robin checked, back-to-back TLPs with no idle cycle, one NP credit left and two 1-beat reads, two cut-through requests in one cycle, crossbar input 0 shared by port 0 and the configuration unit, back-to-back after a transmit stall, and a stalled tx0 while 2-beat requests to the configuration unit from ports 0 to 3, and the TLPs behind them, must pass. A stalled tx0 with its transmit register and skid buffer full, where 1-beat TLPs for tx0 wait and port 2's write passes its parked read. At every egress, the configuration unit's Unsupported Request waiting for a Cpl header credit and for a Cpl data limit more than 2^15 ahead of the consumed count, and its messages waiting for a P credit. Port 0's writes and completions passing its request parked for the configuration unit (a configuration read or write, or an unroutable read), while the unit's completion for port 0 or port 3 waits for a Cpl credit (``beside_waiting_completion``, ``beside_waiting_unsupported``). Port 0's writes and port 2's Unsupported Request waiting at tx2, where the credit returned first lets its own TLP go alone (``turns_on_credit_return``), and where port 1's 17-beat write holds tx2 and at most one write of port 0 may leave before the Unsupported Request, in 12 trials (``turns_after_busy_egress``).
+     - Three ports streaming to one egress with the round robin checked, back-to-back TLPs with no idle cycle, one NP credit left and two 1-beat reads, two cut-through requests in one cycle, crossbar input 0 shared by port 0 and the configuration unit, back-to-back after a transmit stall, and a stalled tx0 while 2-beat requests to the configuration unit from ports 0 to 3, and the TLPs behind them, must pass. A stalled tx0 with its transmit register and skid buffer full, where 1-beat TLPs for tx0 wait and port 2's write passes its parked read. At every egress, the configuration unit's Unsupported Request waiting for a Cpl header credit and for a Cpl data limit more than 2^15 ahead of the consumed count, and its messages waiting for a P credit. Port 0's writes and completions passing its request parked for the configuration unit (a configuration read or write, or an unroutable read), while the unit's completion for port 0 or port 3 waits for a Cpl credit (``beside_waiting_completion``, ``beside_waiting_unsupported``). Port 0's writes and port 2's Unsupported Request waiting at tx2, where the credit returned first lets its own TLP go alone (``turns_on_credit_return``), and where port 1's 17-beat write holds tx2 and at most one write of port 0 may leave before the Unsupported Request, in 12 trials (``turns_after_busy_egress``). Port 0 streaming writes of 4 to 17 beats to tx2 from a backlog while the configuration unit holds a PME_TO_Ack for tx0 and an Unsupported Request completion for tx1, one of them without a credit, where the other must leave after at most two of port 0's writes, counted from the time it takes alone, with its request arriving in 12 consecutive cycles (``turns_beside_port0_stream``).
      - DR-05
    * - ``test=credits``
-     - Infinite Cpl from InitFC, kept after an update, infinite headers with finite data, reads parked without NP credits while 70 writes and completions pass them, parked reads granted while their input streams a long write, data limits one credit short and exactly met, 70 64-byte writes with digest through 64 data credits, and 4110 256-byte writes through one egress so that both counters wrap. After a core reset, with finite Cpl and infinite P credits at every egress: completions from every other port waiting at the Cpl header limit and at the data limit and leaving on the update, a parked read leaving while a completion waits at its port's ring head, and the older of two parked reads leaving while the younger one waits.
+     - Infinite Cpl from InitFC, kept after an update, infinite headers with finite data, reads parked without NP credits while 70 writes and completions pass them, parked reads granted while their input streams a long write, data limits one credit short and exactly met, 70 64-byte writes with digest through 64 data credits, and 4110 256-byte writes through one egress so that both counters wrap. After a core reset, with finite Cpl and infinite P credits at every egress: completions from every other port waiting at the Cpl header limit and at the data limit and leaving on the update, a parked read leaving while a completion waits at its port's ring head, and the older of two parked reads leaving while the younger one waits. Ports 0 and 3, or 1 and 3, streaming writes of 4 to 17 beats to tx2 while port 1 or port 0 has a read parked for tx3 without an NP credit, where the 2-beat write behind the read must leave after at most two of their writes started more than 12 cycles after its header beat, arriving in 12 consecutive cycles (``write_beside_parked_read``).
      - DR-01, DR-02, DR-05, DR-16, DR-18
    * - ``test=abort``
      - Link-layer abort stored and dropped, abort after cut-through nullified, poisoned TLPs, malformed writes at 5, 6, 18 and 33 beats with and without digest (early, exact and late end, slow and at full rate, extent 33 always dropped), 1-beat TLPs with a late end, non-posted TLPs over 4 beats dropped, a 128-bit CAS with digest parked and sent whole, start inside a TLP, beats outside a TLP, aborted and malformed configuration requests, and on every port a write that ends early with the next write directly behind it.
@@ -184,10 +184,10 @@ Results
      - pass
      - ``latency_cycles 11``
    * - ``test=contention``
-     - pass
+     - fail (``turns_beside_port0_stream``)
      -
    * - ``test=credits``
-     - pass
+     - fail (``write_beside_parked_read``)
      -
    * - ``test=abort``
      - pass
@@ -225,6 +225,8 @@ After ``test=gating`` was given the completion timing, the function checks on co
 After the four RTL mends of commit 6333f55 and their tests, the function checks on commit e882b28 (``signoff run signoff/gwadar_swdp.toml --only design,bench,coverage,mutants``) passed every run with rate 1000 and latency 11, covered 1016 of 1016 lines and 395 of 395 branches, and caught 27 of 30 and 19 of 20 mutants. The twelve runs took about 3.0 s together, and the bench check 86 s with its build. Each test of a mend failed on the RTL of commit f8f0281, in a copy of the bench whose models kept the expectations of that RTL: ``test=contention`` with 10 errors (port 0's writes held behind the parked request, and up to 4 of port 0's writes ahead of the Unsupported Request), ``test=config`` with 3 (the poisoned write applied and completed with status 000) and ``test=routing`` with 16 (Byte Count 4, Lower Address 0 and Type 01010 in every Unsupported Request completion of a read or an AtomicOp).
 
 We checked the checks by building the bench on copies of the RTL with one fault each: a fixed-priority allocator, a credit test that allows one data credit too many, no Type 1 conversion, no release pulses, byte enables ignored on one register, and no ``txP_abort``. Every fault failed at least one run.
+
+``write_beside_parked_read`` and ``turns_beside_port0_stream`` fail on the RTL of commit df79a5d, and every other run passes (``signoff run signoff/gwadar_swdp.toml -j 4 --only lock,design,bench``). The ingress offers its ring head and its oldest parked entry in alternate cycles, and the configuration unit its two holders, whether or not they can be granted. When the egress or crossbar input 0 comes free every even number of cycles, the request that cannot be granted is the one offered each time. The write behind a parked read then waited for up to 19 writes of the other ports in 6 of 12 phases at every length, with port 1 or port 0 as the parked port. The configuration unit's TLP waited for up to 20 of port 0's writes in 6 of 12 phases at 4, 6, 8 and 16 beats. At 5 and 17 beats it passed, because the alternation and the free cycle come into step after one more write. On a copy of the RTL in which a request that cannot be granted gives way to one that can, every phase passed with at most one write ahead. The twelve runs took 2.1 s together, and the bench check 74 s with its build.
 
 Mutants
 -------
