@@ -184,10 +184,10 @@ Results
      - pass
      - ``latency_cycles 11``
    * - ``test=contention``
-     - fail (``turns_beside_port0_stream``)
+     - pass
      -
    * - ``test=credits``
-     - fail (``write_beside_parked_read``)
+     - pass
      -
    * - ``test=abort``
      - pass
@@ -226,7 +226,7 @@ After the four RTL mends of commit 6333f55 and their tests, the function checks 
 
 We checked the checks by building the bench on copies of the RTL with one fault each: a fixed-priority allocator, a credit test that allows one data credit too many, no Type 1 conversion, no release pulses, byte enables ignored on one register, and no ``txP_abort``. Every fault failed at least one run.
 
-``write_beside_parked_read`` and ``turns_beside_port0_stream`` fail on the RTL of commit df79a5d, and every other run passes (``signoff run signoff/gwadar_swdp.toml -j 4 --only lock,design,bench``). The ingress offers its ring head and its oldest parked entry in alternate cycles, and the configuration unit its two holders, whether or not they can be granted. When the egress or crossbar input 0 comes free every even number of cycles, the request that cannot be granted is the one offered each time. The write behind a parked read then waited for up to 19 writes of the other ports in 6 of 12 phases at every length, with port 1 or port 0 as the parked port. The configuration unit's TLP waited for up to 20 of port 0's writes in 6 of 12 phases at 4, 6, 8 and 16 beats. At 5 and 17 beats it passed, because the alternation and the free cycle come into step after one more write. On a copy of the RTL in which a request that cannot be granted gives way to one that can, every phase passed with at most one write ahead. The twelve runs took 2.1 s together, and the bench check 74 s with its build.
+``write_beside_parked_read`` and ``turns_beside_port0_stream`` fail on the RTL of commit df79a5d, and every other run passes (``signoff run signoff/gwadar_swdp.toml -j 4 --only lock,design,bench``). That RTL offered the ring head and the oldest parked entry in alternate cycles, and the configuration unit's two holders likewise, whether or not they could be granted. When the egress or crossbar input 0 came free every even number of cycles, the request that could not be granted was the one offered each time. The write behind a parked read then waited for up to 19 writes of the other ports in 6 of 12 phases at every length, with port 1 or port 0 as the parked port. The configuration unit's TLP waited for up to 20 of port 0's writes in 6 of 12 phases at 4, 6, 8 and 16 beats. At 5 and 17 beats it passed, because the alternation and the free cycle come into step after one more write. On the RTL of commit aeaa7ba, where the allocator chooses among the requests that can be granted, both pass in every phase and at every length, with at most one write ahead of the parked port's write and none ahead of the configuration unit's TLP. The twelve runs took 2.1 s together, and the bench check 71 s with its build.
 
 Mutants
 -------
