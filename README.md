@@ -118,6 +118,7 @@ Changes after the freeze:
 | 6333f55 | the UR completion of an MRdLk is a CplLk (`swdp_config`) | PCIe Base Specification, TLP types: a completer that does not support locked requests answers an MRdLk with a CplLk of status Unsupported Request; the block sent a Cpl |
 | 6333f55 | a poisoned configuration write is not applied and is answered with UR (`swdp_config`) | PCIe Base Specification, Rules for Use of Data Poisoning: a poisoned configuration write must not modify its target; the block wrote port 1's memory window and completed with status 000 |
 | 6333f55 | UR completions of reads carry the read's Byte Count and Lower Address, and of AtomicOps the operand size (`swdp_config`) | PCIe Base Specification, Completion Rules: an unroutable MRd of Length 1, First DW BE 0001 at 0x1234 was answered with Byte Count 4 and Lower Address 0, where the rules give 1 and 0x34 |
+| aeaa7ba | each ingress presents its ring head and its oldest parked entry as two requests, and the configuration unit its completion and posted holders; the allocator chooses for each input among the requests that can be granted in the cycle, with turns that pass on grants alone (`swdp_ingress`, `swdp_config`, `swdp_alloc`, top); the configuration unit registers which holder was granted and selects the beat in the next cycle | the bench runs `write_beside_parked_read` and `turns_beside_port0_stream` (6d9ea72) failed on df79a5d, against the interface (Ordering and forwarding, Completions): with ports 0 and 3 streaming writes to tx2 and port 1's read parked without an NP credit, port 1's write for tx2 waited for up to 19 of their writes in 6 of 12 arrival phases at every length, and the configuration unit's PME_TO_Ack or Unsupported Request waited for up to 20 of port 0's writes. The ingress and the unit turned between their two requests in every cycle, and the turn locked in phase with an egress or input that frees every L cycles |
 
 ## Open items
 
