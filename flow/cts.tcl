@@ -80,7 +80,7 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -buf_
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets -apply_ndr none
 utl::info FLW 844 "Clock tree synthesis took [elapsed $tree_start]"
 source flow/clock_straps.tcl
-set strap_buffers [place_clock_buffers_on_straps $block]
+place_clock_buffers_on_straps $block
 
 # SRAM CLOCK PINS ON THE TREES
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the input net of the leaf
@@ -362,8 +362,5 @@ global_connect
 estimate_parasitics -placement
 report_slack "after repair"
 
-foreach inst $strap_buffers {
-  $inst setPlacementStatus PLACED
-}
 write_db $build/4_cts.odb
 utl::info FLW 849 "Clock tree stage done, [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair, [elapsed $start]"
