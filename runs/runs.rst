@@ -446,3 +446,14 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - 101,456
      - 13,926
      - mended_layout.rst
+   * - F12
+     - aeaa7ba to placement, clock stage on at e557e90 (12 threads)
+     - ECO stage, stopped in round 2 on RSZ-0074
+     - -25.4 (global route, repaired); -21.57 (ECO round 1, routed)
+     - -534.4 (global route)
+     - -10.09 func, -41.33 shift (ECO round 1, before repair)
+     - 0
+     -
+     - 93,347 (synthesis)
+     -
+     - requester_choice.rst

@@ -4,19 +4,18 @@ Gwadar-SWDP is the cut-through datapath of a 16-lane, four-port PCIe Gen5 switch
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run F11, release 1.0's database, with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin down M7 to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run F9 (F11 shares its placement) are doc/images/placement.png and density.png.
+The picture is the routed layout of run F11, release 1.0's database on the RTL before commit aeaa7ba, with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin down M7 to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run F9 (F11 shares its placement) are doc/images/placement.png and density.png.
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off on a new layout. Four RTL mends (the RTL freeze table below) and the keep-out's move to the place that the requirements give, measured from the block's outline (commit 8cdcd08), changed every stage from synthesis on, so release 1.0 was laid out again from the sources (runs/mended_layout.rst):
+Releases 1.0 and 1.1 are not signed off on the present RTL. Commit aeaa7ba changed the RTL (the RTL freeze table below): each ingress now presents its ring head and its oldest parked entry side by side, the configuration unit its completion and posted holders, and the allocator chooses among the requests that can be granted, with turns that pass on grants alone. The bench's two new runs for this rule fail on the RTL before it and pass on it (doc/verification.rst). Every stage from synthesis on therefore has to be built again, and both releases signed off by one clean `make signoff` of one commit, which now runs release 1.1's capture ECO and sign-off after release 1.0's. That run has not been made.
 
-- Run F9 was `make handoff` in a clean clone of 79edf6b, from synthesis to the GDS in 1 h 51 min at 12 threads. Its sign-off failed the ir check (2.37% on VSS at two clock buffers in port 2's register channel) and the clocks check (71.5 ps of clock slew at TT on one register that the clock stage hung 92 um from its leaf).
-- Since commit 213b8e0 the ECO stage moves a register clock pin over 55 ps at TT to the nearest leaf of its tree, and moves or resizes the cells that `flow/eco_moves.txt` names, chosen from the sign-off reports. Run F10 took F9's detailed route through it, and its sign-off failed only the electrical check, by 0.3 ps of slew at FF on two far pins of one net, whose driver the list then resized (commit 43e9c3b).
-- Run F11 took F9's detailed route through the ECO stage of 43e9c3b in a copy of F9's clone. Its views were committed at 90eff50, and `make signoff FLOW_THREADS=12 JOBS=8 SIGNOFF_ARGS=--record HANDOFF_RUN=F11` at f760869 ended `SIGNOFF PASS gwadar_swdp: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with every own check passing, each failing case failing, and the SPEF agreement and the trunk report's verdict passing.
+The new layout is under way (runs/requester_choice.rst):
 
-Release 1.0 is the database of run F11 (sha256 e4c31749...), and its views are in `handoff/`. F11 is not one make command on one commit: its stages up to the detailed route are F9's, at 79edf6b, and its ECO stage and later ones ran at 43e9c3b, which changes no input of an earlier stage. A clean run of one commit from synthesis to sign-off (about 2 h 40 min here) has not been made, and neither has a run with `--release`.
+- Run F12, `make handoff FLOW_THREADS=12` in a clean clone of aeaa7ba, restarted at the clock stage from e557e90, synthesized 93,347 cells and 14,882 flops and placed them at 52.5% of the same outline. The clock stage now puts the clock buffers above the leaves on core M5 strap pairs, each on a rail pair of its own (107 of 110), the remedy that F11 applied by name for F9's IR hot spot.
+- Its timing is worse than F9's: setup -31.5 ps after the clock stage's repair (F9: -0.2 ps) and -25.4 ps after global route's (F9: -4.4 ps), on paths from port 0's request through the allocator's choice and round robin to port 1's ring pointers. The ECO stage read -21.57 ps on the detailed route, and its second round's repair stopped on `RSZ-0074` (no tree from the global routes for one net) at -18.6 ps. No final database, view or sign-off run of F12 exists.
 
-Release 1.1 is release 1.0's database with the capture mode specified, constrained and signed off, and with the keep-out opened in the abstract. Its capture ECO (`make capture-eco`) ran again on F11's database (run X5) and, as on every earlier database, found capture, `func` and `shift` met at SS, TT and FF before any repair, so it added and resized no cell. Its views are in `handoff/capture/` (run X5, commit f760869). Its sign-off run, `make signoff-capture FLOW_THREADS=3 JOBS=6 SIGNOFF_ARGS=--record HANDOFF_RUN=X5` at f760869 beside F11's, ended `SIGNOFF PASS gwadar_swdp_capture: 30 passed; not applicable: antenna, levels, faults, record`, with `frozen` passing (0 changes against F11's final database) and every own check passing.
+Release 1.0's committed views in `handoff/` and release 1.1's in `handoff/capture/` are still those of runs F11 and X5 (commit f760869), which were signed off (`SIGNOFF PASS gwadar_swdp: 29 passed`, `SIGNOFF PASS gwadar_swdp_capture: 30 passed`) on the RTL of 6333f55, before the change of aeaa7ba. F11 was not one make command on one commit either: its stages up to the detailed route were F9's, at 79edf6b, and its ECO stage ran at 43e9c3b with a list of named cells of that layout (`flow/eco_moves.txt`), which the ECO stage no longer reads unless `ECO_MOVES` names it. The table below gives F11's and X5's figures, except where a row names a run on the present RTL; they describe a layout of the superseded RTL.
 
 Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is deferred and not signed off. Its database (run L5, and the later runs L6 and L7 of its ECO stage) predates the RTL mends and the keep-out's move. Its flow shares the RTL, the floorplan and the ECO stage, and CI still builds it through global placement.
 
@@ -24,10 +23,10 @@ The releases signed off before the mends were 1.0 (run F6, repeated by F7) and 1
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| full rate, `bench_rate_permille` at least 1000 | 1000 | sign-off bench check, F11 (f760869) |
+| full rate, `bench_rate_permille` at least 1000 | 1000 | `signoff run --only lock,design,bench` on the present RTL with the new runs (401f3dd) |
 | cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | same |
-| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 90%, 95% | sign-off mutants check, F11 |
-| line and branch coverage at least 90% | 100%, 100% (one exclusion) | sign-off coverage check, F11 |
+| mutants caught, at least 26 of 30 and 14 of 20 in control logic | 25 of 30 (83.3%), 15 of 20 (75%): **fail**, in tb/pending | `signoff run --only coverage,mutants` on the RTL of aeaa7ba (F11: 90%, 95%) |
+| line and branch coverage at least 90% | 100%, 100% (one exclusion) | same run |
 | setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +5.15 ps (`func` SS), hold +1.10 ps (`shift` FF); 36 of 36 items | sign-off slack check, F11 |
 | setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | pass, 54 of 54 items; the capture ECO read setup +763 ps (the reset bound) and hold +1.10 ps, and repaired nothing | capture sign-off slack check, X5 (f760869) |
 | the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass, 0 changes against F11's final database; 0 cells added, 0 resized | capture sign-off frozen check, X5 |
@@ -122,10 +121,16 @@ Changes after the freeze:
 
 ## Open items
 
-tb/pending holds the open items of the sign-off command, one list for all releases; only release 2.0's row is left. Still open:
+tb/pending holds the open items of the sign-off command, one list for all releases: the mutants check of the present RTL and release 2.0. Still open:
+
+- Releases 1.0 and 1.1 on the present RTL: no layout has reached a final database, and no clean `make signoff` of one commit has been made (Status).
+- Setup on the allocator's grant paths: F12 read -25.4 ps after global route's repair and -21.57 ps on its detailed route, from port 0's request class through the credit check, the choice among each input's requests and the round robin, to port 1's ring pointers (`done_pointer_q`, `head_q`, `release_gray_q`) and port 3's `count_q`. Port 0's clock reached the launching register 73 ps after port 1's reached the capturing one.
+- The ECO stage's second round in F12 stopped on `RSZ-0074` in `repair_timing` (no tree from the global routes for pin `_103498_/Y`, net `_047621_`). The cause was not looked into.
+- The mutants check catches 25 of 30 mutants of the present RTL (26 needed) and 15 of 20 in control logic. The survivors include the completion class's credit check, the data credit bit of TLPs of 64 credits or more, infinite NP header credits and the unroutable count of a parked multi-beat request; no test for them has landed.
+- The protocol models in `model/murphi` still hold the alternation of ring head and parked entry, and of the configuration unit's two holders, that aeaa7ba replaced. They were not updated or run on the new rule.
 
 - Hold closed at +1.10 ps (`shift` FF) in F11, against +5.23 ps in F6. The ECO stage repairs hold only below 0 and takes a repaired path 5 ps past it, so a path that the earlier stages left just above 0 stays there.
-- The ECO stage's named-cell list (`flow/eco_moves.txt`) names cells of F9's layout, chosen from F9's and F10's sign-off reports, and F11 was judged only by its sign-off run. A new layout needs a new list; the stage stops where a named cell is missing. The moves were judged only by the next sign-off run's ir check, not by a study of the grid. The grid itself leaves each SRAM pair's register channel one M5 strap pair, which the clock stage does not know.
+- `flow/eco_moves.txt` names cells of F9's layout, chosen from F9's and F10's sign-off reports, and serves only run F11 at commit 43e9c3b (`ECO_MOVES=flow/eco_moves.txt`); the build and CI do not read it. Its two clock buffer moves are now a rule of the clock stage (`flow/clock_straps.tcl`), judged on no sign-off run yet, and its resize is replaced by a 10% slew margin in global route's `repair_design`, also unjudged. The grid leaves each SRAM pair's register channel one M5 strap pair.
 - The mended input 0 arbiter puts both requesters' credit checks in front of the choice for input 0. Before global route's repair the worst path at SS ended at the allocator's data credit flags (-60.6 ps), and F11's worst setup path runs from port 0's request class through the grant to port 1's done pointer (+5.15 ps).
 - The input 0 arbiter chooses between the requesters that could win some egress, before the egress's round robin. When the chosen one loses that round robin to another port, input 0 sends nothing in that cycle, although the other requester might have been granted. This costs one cycle and was found by reading the RTL; no test measures it.
 - A read longer than 1 DW with First DW BE 0000, which PCIe does not allow and the interface note does not define, gets a Byte Count computed with all four first bytes disabled. The tests avoid it.
@@ -168,8 +173,8 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | `make bench`, `make coverage` | sign-off's design and bench checks, or its coverage check, alone |
 | `make place` | synthesis, floorplan, global placement (`make global-place`, where CI stops) and resizing with detailed placement in `build/flow`, each stage redone only when its inputs change |
 | `make check-flow`, `make check-floorplan` | CI's checks on `3_3_place_gp.odb`; `CHECK_STAGE=3_place` holds the legal database to them, with check_placement and the cells in the keep-out |
-| `make cts grt route final gds` | the clock stage, global route with repair, detailed route with the ECO stage (clock trim, the cells that `flow/eco_moves.txt` names moved or resized, register clock pins over 55 ps at TT moved to the nearest leaf of their tree, then setup and hold repair in each mode on the routed layout's own extraction, routing of the changes, and fill), the final database and the GDS, each from the one before |
-| `make signoff` | the whole chain to GDS and the hand-off views, then `signoff run` (both modes, every check, the committed views among them) and the own checks, then the SPEF agreement and the trunk report's verdict |
+| `make cts grt route final gds` | the clock stage, global route with repair, detailed route with the ECO stage (clock trim, the cells that a list given as `ECO_MOVES` names moved or resized, register clock pins over 55 ps at TT moved to the nearest leaf of their tree, then setup and hold repair in each mode on the routed layout's own extraction, routing of the changes, and fill), the final database and the GDS, each from the one before |
+| `make signoff` | the whole chain to GDS and the hand-off views, then `signoff run` (both modes, every check, the committed views among them) and the own checks, then the SPEF agreement and the trunk report's verdict; beside it release 1.1's capture ECO and views, and after it `make signoff-capture` |
 | `make handoff` | the hand-off views from `6_final.odb` in `build/handoff`: GDS, abstract LEF, netlist without supply pins, one SPEF from an extraction equal to sign-off's, each mode's SDC, late and early timing models at SS and FF (clock-to-output measured on the flat design), the trunk report document and a manifest with checksums; `make handoff-commit` copies the text views into `handoff/` |
 | `make model-check` | each port group's setup, hold and clock-to-output in the late and early SS and FF models against flat timing of the same database, within 2 ps |
 | `make trunk-report`, `make trunk-layers` | gate arrivals, insertion and skew per domain with SRAM pins, port registers and Gray bus skew, in `func` and `shift` at SS and FF; and every trunk net on M6 and M7 but for its pin stacks; on `6_final.odb` (`TRUNK_STAGE=` for another) |
