@@ -57,13 +57,13 @@ Runs
      - Port p sends 64 to 256-byte writes and completions to port p+1, all four ports in and out at once, partners returning credits after 20 cycles. Prints ``FIGURE rate_permille``, the lowest of the eight directions. Receive clocks at the core period, so the run also gives the activity for power.
      - DR-10 (full rate at 64 bytes)
    * - ``test=latency``
-     - One TLP at a time from every port to every other port (a 64-byte write and a read), 64 idle cycles before each, at eight receive phases. Prints ``FIGURE latency_cycles``, the worst of the 192 samples.
+     - One TLP at a time from every port to every other port (a 64-byte write and a read), 64 idle cycles before each, at eight receive phases. Prints ``FIGURE latency_cycles``, the worst of the 192 samples, which must be at most 12.
      - DR-03
    * - ``test=contention``
-     - Three ports streaming to one egress with the round robin checked, back-to-back TLPs with no idle cycle, one NP credit left and two 1-beat reads, two cut-through requests in one cycle, crossbar input 0 shared by port 0 and the configuration unit, back-to-back after a transmit stall, and a stalled tx0 while 2-beat requests to the configuration unit from ports 0 to 3, and the TLPs behind them, must pass. A stalled tx0 with its transmit register and skid buffer full, where 1-beat TLPs for tx0 wait and port 2's write passes its parked read. At every egress, the configuration unit's Unsupported Request waiting for a Cpl header credit and for a Cpl data limit more than 2^15 ahead of the consumed count, and its messages waiting for a P credit. Port 0's writes and completions passing its request parked for the configuration unit (a configuration read or write, or an unroutable read), while the unit's completion for port 0 or port 3 waits for a Cpl credit (``beside_waiting_completion``, ``beside_waiting_unsupported``). Port 0's writes and port 2's Unsupported Request waiting at tx2, where the credit returned first lets its own TLP go alone (``turns_on_credit_return``), and where port 1's 17-beat write holds tx2 and at most one write of port 0 may leave before the Unsupported Request, in 12 trials (``turns_after_busy_egress``). Port 0 streaming writes of 4 to 17 beats to tx2 from a backlog while the configuration unit holds a PME_TO_Ack for tx0 and an Unsupported Request completion for tx1, one of them without a credit, where the other must leave after at most two of port 0's writes, counted from the time it takes alone, with its request arriving in 12 consecutive cycles (``turns_beside_port0_stream``).
+     - Three ports streaming to one egress with the round robin checked, back-to-back TLPs with no idle cycle, one NP credit left and two 1-beat reads, two cut-through requests in one cycle, a slow write from every port that loses its cut-through request to a stalled egress and must not leave before its last beat is in (``lost_cut_through_waits``), crossbar input 0 shared by port 0 and the configuration unit, back-to-back after a transmit stall, and a stalled tx0 while 2-beat requests to the configuration unit from ports 0 to 3, and the TLPs behind them, must pass. A stalled tx0 with its transmit register and skid buffer full, where 1-beat TLPs for tx0 wait and port 2's write passes its parked read. At every egress, the configuration unit's Unsupported Request waiting for a Cpl header credit and for a Cpl data limit more than 2^15 ahead of the consumed count, and its messages waiting for a P credit. Port 0's writes and completions passing its request parked for the configuration unit (a configuration read or write, or an unroutable read), while the unit's completion for port 0 or port 3 waits for a Cpl credit (``beside_waiting_completion``, ``beside_waiting_unsupported``). On every port, a 2-beat IOWr parked behind the port's own Unsupported Request that waits for a Cpl credit, later sent from its holding entry and counted once in the unroutable counters, which are then read (``parked_unsupported_counted``). Port 0's writes and port 2's Unsupported Request waiting at tx2, where the credit returned first lets its own TLP go alone (``turns_on_credit_return``), and where port 1's 17-beat write holds tx2 and at most one write of port 0 may leave before the Unsupported Request, in 12 trials (``turns_after_busy_egress``). Port 0 streaming writes of 4 to 17 beats to tx2 from a backlog while the configuration unit holds a PME_TO_Ack for tx0 and an Unsupported Request completion for tx1, one of them without a credit, where the other must leave after at most two of port 0's writes, counted from the time it takes alone, with its request arriving in 12 consecutive cycles (``turns_beside_port0_stream``).
      - DR-05
    * - ``test=credits``
-     - Infinite Cpl from InitFC, kept after an update, infinite headers with finite data, reads parked without NP credits while 70 writes and completions pass them, parked reads granted while their input streams a long write, data limits one credit short and exactly met, 70 64-byte writes with digest through 64 data credits, and 4110 256-byte writes through one egress so that both counters wrap. After a core reset, with finite Cpl and infinite P credits at every egress: completions from every other port waiting at the Cpl header limit and at the data limit and leaving on the update, a parked read leaving while a completion waits at its port's ring head, and the older of two parked reads leaving while the younger one waits. Ports 0 and 3, or 1 and 3, streaming writes of 4 to 17 beats to tx2 while port 1 or port 0 has a read parked for tx3 without an NP credit, where the 2-beat write behind the read must leave after at most two of their writes started more than 12 cycles after its header beat, arriving in 12 consecutive cycles (``write_beside_parked_read``).
+     - Infinite Cpl from InitFC, kept after an update, infinite headers with finite data, reads parked without NP credits while 70 writes and completions pass them, parked reads granted while their input streams a long write, data limits one credit short and exactly met, 70 64-byte writes with digest through 64 data credits, and 4110 256-byte writes through one egress so that both counters wrap. After a core reset, with finite Cpl and infinite P credits at every egress: completions from every other port waiting at the Cpl header limit and at the data limit and leaving on the update, and a CplD from each of them alone waiting one data credit short, a parked read leaving while a completion waits at its port's ring head, and the older of two parked reads leaving while the younger one waits. Ports 0 and 3, or 1 and 3, streaming writes of 4 to 17 beats to tx2 while port 1 or port 0 has a read parked for tx3 without an NP credit, where the 2-beat write behind the read must leave after at most two of their writes started more than 12 cycles after its header beat, arriving in 12 consecutive cycles (``write_beside_parked_read``).
      - DR-01, DR-02, DR-05, DR-16, DR-18
    * - ``test=abort``
      - Link-layer abort stored and dropped, abort after cut-through nullified, poisoned TLPs, malformed writes at 5, 6, 18 and 33 beats with and without digest (early, exact and late end, slow and at full rate, extent 33 always dropped), 1-beat TLPs with a late end, non-posted TLPs over 4 beats dropped, a 128-bit CAS with digest parked and sent whole, start inside a TLP, beats outside a TLP, aborted and malformed configuration requests, and on every port a write that ends early with the next write directly behind it.
@@ -214,7 +214,9 @@ Results
      - pass
      - 18 cases
 
-These results are from the sign-off bench and mutants check on commit 7f98203 (``signoff run --only lock,design,bench,mutants``). The workload's rate is 1000: every port took and sent one beat a cycle through the 4000-cycle window, with the bench offering a beat every cycle, holding ``txP_ready`` high and returning credits 20 cycles after each TLP. The rate was 997 before the freed pointer was changed to follow the reads, and 999 on two seeds after, until the workload opened each stream with two 18-beat writes (runs/full_rate.rst). Over seeds 1 to 10 the rate was 1000 every time and the latency 11. Every run passed with random initial values in the design and the bench (Verilator's ``--x-initial unique``) on an earlier commit.
+The table gives the function checks (``signoff run signoff/gwadar_swdp.toml -j 6 --only lock,design,bench,coverage,mutants``) on the RTL of commit aeaa7ba, with the tests for the mutants below in the bench. Every run passed with rate 1000 and latency 11, the runs covered 1042 of 1042 lines and 415 of 415 branches, and the twelve runs took 2.3 s together, the bench check 78 s with its build.
+
+The same figures came from the sign-off bench and mutants check on commit 7f98203 (``signoff run --only lock,design,bench,mutants``). The workload's rate is 1000: every port took and sent one beat a cycle through the 4000-cycle window, with the bench offering a beat every cycle, holding ``txP_ready`` high and returning credits 20 cycles after each TLP. The rate was 997 before the freed pointer was changed to follow the reads, and 999 on two seeds after, until the workload opened each stream with two 18-beat writes (runs/full_rate.rst). Over seeds 1 to 10 the rate was 1000 every time and the latency 11. Every run passed with random initial values in the design and the bench (Verilator's ``--x-initial unique``) on an earlier commit.
 
 All twelve runs together took 2.6 s on the sign-off build, and the whole bench check, build included, took 101 s.
 
@@ -230,6 +232,58 @@ We checked the checks by building the bench on copies of the RTL with one fault 
 
 Mutants
 -------
+
+On the RTL of commit aeaa7ba the draw changed, because the allocator's requesters were rewritten. With the bench of that commit the check caught 25 of the 30 mutants drawn over all modules (26 needed) and 15 of the 20 in control logic (14 needed). Four tests were then added, each for a rule of the interface note that no run held before, and the check caught 26 of 30 and 18 of 20. Under each of the four mutants the run named below failed, and without a mutant every run passed. Which requester and egress a mutant of the allocator's loops touches was read from the mutated netlist of the check. The figures in the table come from copies of the RTL with the same change, built with the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Mutant
+     - Caught by
+     - How
+   * - ``swdp_alloc``, ``credit_ok``: ``infinite_hdr_q`` of NP at egress 0 read as 0, for ingress 1's ring head
+     - ``test=latency``
+     - A read from port 1 to tx0, where the partner advertises infinite NP headers, is not granted from the ring head, so it is parked and sent from its holding entry. It still arrives, but 15 cycles after its header beat. The run now fails when any sample exceeds the 12 cycles of the interface note.
+   * - ``swdp_alloc``, ``credit_ok``: the flag of a data limit just over 2^15 ahead stuck at 1, for ingress 0's ring head at egress 2
+     - ``test=credits``
+     - A CplD from port 0 to tx2 with one Cpl data credit too few is granted, and the partner reports the overdraw. Each source now sends such a CplD alone to each egress.
+   * - ``swdp_ingress``, ``head_chance_q``: set by a complete head instead of an incomplete one, on port 3
+     - ``test=contention``
+     - A slow write from port 3 that lost its cut-through request to a stalled tx1 asks again as cut-through, and leaves tx1 49 ns before its last beat is in. Every port now sends such a write, which must be stored and forwarded.
+   * - ``swdp_ingress``, ``stream_count_q``: the parked grant taken as a ring grant, on port 3
+     - ``test=contention``
+     - Port 3's 2-beat IOWr, parked while the configuration unit holds the port's Unsupported Request for lack of a Cpl credit, is sent from its holding entry without its count, and the configuration read of the counters returns 6 for port 3 instead of 7.
+
+The four survivors of this draw change nothing that the interface note specifies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no specified behaviour shows it
+   * - ``swdp_clock_ctrl``: ``en_port_dup_q[2]`` stuck at 1
+     - As in the earlier draw below.
+   * - ``swdp_ingress``, ``sram_ren``: ``~stream_active_q`` read as 1, on port 3
+     - As in the earlier draw below.
+   * - ``swdp_alloc``, ``credit_ok``: the match of class 2 inverted, for ingress 3's ring head at egress 3
+     - It swaps the posted and completion data limits against which ingress 3's ring head is checked at egress 3, and ingress 3 never asks for egress 3. A TLP that port 3 sends into its own window or bus range is unroutable, so it is dropped or goes to the configuration unit.
+   * - ``swdp_ingress``: ``capture_credits_q[6]`` stuck at 0, on port 1
+     - As in the earlier draw below.
+
+Two control survivors are also left, within the bar:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no specified behaviour shows it
+   * - ``swdp_alloc``, ``sink_class_ok``: the class 2 item read as class 3
+     - No completion is ever requested for the configuration unit. Completions are routed by bus number to a port or dropped as unroutable, and class code 3 never reaches the allocator.
+   * - ``swdp_config``, ``tlp_done``: ``~in_abort`` stuck at 1
+     - As in the earlier draw below.
 
 The sign-off mutants check on commit e882b28 (the run named under Results) caught 27 of the 30 mutants drawn over all modules (90%, at least 85% needed) and 19 of the 20 in control logic (95%, at least 70% needed). On commit 1cf3600 it caught 26 and 19. One more was proved equivalent. Each run that catches a mutant failed under it and passed without it. The draw is the same as in run F2, where 18 of the 20 control mutants were caught.
 
