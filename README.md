@@ -25,7 +25,7 @@ The releases signed off before the mends were 1.0 (run F6, repeated by F7) and 1
 |---|---|---|
 | full rate, `bench_rate_permille` at least 1000 | 1000 | `signoff run --only lock,design,bench` on the present RTL with the new runs (401f3dd) |
 | cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | same |
-| mutants caught, at least 26 of 30 and 14 of 20 in control logic | 25 of 30 (83.3%), 15 of 20 (75%): **fail**, in tb/pending | `signoff run --only coverage,mutants` on the RTL of aeaa7ba (F11: 90%, 95%) |
+| mutants caught, at least 26 of 30 and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only lock,design,bench,mutants,coverage` on the present RTL and bench (e6bef5b) |
 | line and branch coverage at least 90% | 100%, 100% (one exclusion) | same run |
 | setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +5.15 ps (`func` SS), hold +1.10 ps (`shift` FF); 36 of 36 items | sign-off slack check, F11 |
 | setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | pass, 54 of 54 items; the capture ECO read setup +763 ps (the reset bound) and hold +1.10 ps, and repaired nothing | capture sign-off slack check, X5 (f760869) |
@@ -121,12 +121,12 @@ Changes after the freeze:
 
 ## Open items
 
-tb/pending holds the open items of the sign-off command, one list for all releases: the mutants check of the present RTL and release 2.0. Still open:
+tb/pending holds the open items of the sign-off command, one list for all releases; only release 2.0's row is there, because no sign-off run of the layout checks exists on the present RTL (Status). Still open:
 
 - Releases 1.0 and 1.1 on the present RTL: no layout has reached a final database, and no clean `make signoff` of one commit has been made (Status).
 - Setup on the allocator's grant paths: F12 read -25.4 ps after global route's repair and -21.57 ps on its detailed route, from port 0's request class through the credit check, the choice among each input's requests and the round robin, to port 1's ring pointers (`done_pointer_q`, `head_q`, `release_gray_q`) and port 3's `count_q`. Port 0's clock reached the launching register 73 ps after port 1's reached the capturing one.
 - The ECO stage's second round in F12 stopped on `RSZ-0074` in `repair_timing` (no tree from the global routes for pin `_103498_/Y`, net `_047621_`). The cause was not looked into.
-- The mutants check catches 25 of 30 mutants of the present RTL (26 needed) and 15 of 20 in control logic. The survivors include the completion class's credit check, the data credit bit of TLPs of 64 credits or more, infinite NP header credits and the unroutable count of a parked multi-beat request; no test for them has landed.
+- The mutants check passes with no margin over all modules (26 of 30, 26 needed). Four survivors cannot show at the ports (doc/verification.rst, Mutants), and so cannot the completion-class credit check at port 3's own egress and the data credit bit of TLPs of 64 credits or more, which are dropped as malformed before they ask.
 - The protocol models in `model/murphi` still hold the alternation of ring head and parked entry, and of the configuration unit's two holders, that aeaa7ba replaced. They were not updated or run on the new rule.
 
 - Hold closed at +1.10 ps (`shift` FF) in F11, against +5.23 ps in F6. The ECO stage repairs hold only below 0 and takes a repaired path 5 ps past it, so a path that the earlier stages left just above 0 stays there.
