@@ -57,7 +57,7 @@ The SRAM views are typical only, so every figure on a path through an SRAM is an
 
 Flat timing across a hierarchy does not apply: the design is one flat level.
 
-CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of 77bf543 passed in 10 min 47 s on an otherwise idle machine, and one of 213b8e0 in 14 min 35 s while run F10's ECO stage shared it.
+CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of 8368557, on the present RTL, passed in about 16 min (the flow part in 685 s, the function checks in 275 s, with the mutants row then still pending); the function checks of 0b9ac93's bench were run alone and passed.
 
 ## Release 2.0
 
