@@ -104,7 +104,7 @@ The ingress keeps the start address of its next TLP. When the synchronized write
 Requests and grants
 ~~~~~~~~~~~~~~~~~~~
 
-Each ingress presents two requests to ``swdp_alloc`` in every cycle, each from a register of its own: its ring head and its oldest parked entry. A ring head that is not complete asks as cut-through, and a parked entry always asks as store-and-forward. After any grant to the ingress both requests drop for one cycle. The allocator decides a grant within the cycle, and the grant steers the SRAM read address of the same cycle, so the grant register and the SRAM's address capture share one edge.
+Each ingress presents two requests to ``swdp_alloc`` in every cycle, each from a register of its own: its ring head and its oldest parked entry. A ring head that is not complete asks as cut-through, and a parked entry always asks as store-and-forward. A request drops for one cycle after its own grant, while the register loads the next ring head or parked entry; a grant of the other request leaves it standing, so neither is kept out of the allocator's view in a pattern of cycles set by the other's grants. The allocator decides a grant within the cycle, and the grant steers the SRAM read address of the same cycle, so the grant register and the SRAM's address capture share one edge.
 
 A grant to egress d needs all of these:
 
@@ -145,7 +145,7 @@ A non-posted TLP at the ring head that is complete and is not granted when it as
 Configuration unit
 ~~~~~~~~~~~~~~~~~~
 
-The configuration unit takes whole TLPs from the narrow crossbar output: Type 0 configuration requests and broadcast messages from port 0, PME_TO_Ack from ports 1 to 3, and every unroutable non-posted request. It holds a completion holder and a posted holder, and each asks for crossbar input 0 with a request of its own, so a completion that waits for credits never holds up a posted message and the reverse. At the grant the unit registers only which holder was granted, and the beat is selected from that holder in the next cycle, so the grant does not reach the 128 data bits. The holder keeps its contents until the beat has gone, since a new TLP needs several cycles to reach it. Its allocator grants a non-posted request only while the completion holder is free, and a posted message only while the posted holder is free. While the posted holder has copies of a broadcast from port 0 still to send, ingress 0's ring head does not ask at all, so it neither takes a grant nor parks, and nothing from port 0 passes the message.
+The configuration unit takes whole TLPs from the narrow crossbar output: Type 0 configuration requests and broadcast messages from port 0, PME_TO_Ack from ports 1 to 3, and every unroutable non-posted request. It holds a completion holder and a posted holder, and each asks for crossbar input 0 with a request of its own, so a completion that waits for credits never holds up a posted message and the reverse. Each request drops for one cycle after its own grant, and while the unit sends the second beat of a TLP; a grant of the other holder leaves it standing. At the grant the unit registers only which holder was granted, and the beat is selected from that holder in the next cycle, so the grant does not reach the 128 data bits. The holder keeps its contents until the beat has gone, since a new TLP needs several cycles to reach it. Its allocator grants a non-posted request only while the completion holder is free, and a posted message only while the posted holder is free. While the posted holder has copies of a broadcast from port 0 still to send, ingress 0's ring head does not ask at all, so it neither takes a grant nor parks, and nothing from port 0 passes the message.
 
 Latency budget
 ~~~~~~~~~~~~~~

@@ -439,8 +439,8 @@ module swdp_config #(
       posted_req_valid <= 1'b0;
       stream_q <= 1'b0;
     end else begin
-      cpl_req_valid <= ~cfg_grant & ~stream_q & cpl_valid_q;
-      posted_req_valid <= ~cfg_grant & ~stream_q & posted_pending;
+      cpl_req_valid <= ~cpl_grant & ~stream_q & cpl_valid_q;
+      posted_req_valid <= ~posted_grant & ~stream_q & posted_pending;
       stream_q <= (cfg_grant & ~granted_single) | (stream_q & ~cfg_read_permit);
     end
   end

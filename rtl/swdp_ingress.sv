@@ -504,7 +504,9 @@ module swdp_ingress #(
                     & (candidate_complete | (~head_chance_q & ~stream_active_q & (candidate.dest != DEST_CONFIG)));
 
   // The ring head and the oldest parked entry ask side by side, and the
-  // allocator chooses between them. After any grant both wait a cycle.
+  // allocator chooses between them. A request drops for one cycle after its
+  // own grant, while the next ring head or parked entry is loaded; a grant to
+  // the other leaves it standing.
   assign granted = grant | park_grant;
 
   always_ff @(posedge clock) begin
@@ -512,8 +514,8 @@ module swdp_ingress #(
       req_valid_q <= 1'b0;
       park_req_valid_q <= 1'b0;
     end else begin
-      req_valid_q <= ~granted & head_ready;
-      park_req_valid_q <= ~granted & parked_ready;
+      req_valid_q <= ~grant & head_ready;
+      park_req_valid_q <= ~park_grant & parked_ready;
     end
   end
 
