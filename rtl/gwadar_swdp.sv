@@ -171,7 +171,7 @@ module gwadar_swdp #(
 
   logic [3:0]        req_valid;
   logic [3:0][2:0]   req_dest;
-  logic [3:0][1:0]   req_class;
+  logic [3:0][2:0]   req_class_hot;
   logic [3:0][8:0]   req_data_credits;
   logic [3:0]        req_single;
   logic [3:0]        req_cut_through;
@@ -376,7 +376,7 @@ module gwadar_swdp #(
       .cfg_taken        ((p == 0) & cfg_taken),
       .req_valid        (req_valid[p]),
       .req_dest         (req_dest[p]),
-      .req_class        (req_class[p]),
+      .req_class_hot    (req_class_hot[p]),
       .req_data_credits (req_data_credits[p]),
       .req_single       (req_single[p]),
       .req_cut_through  (req_cut_through[p]),
@@ -446,7 +446,7 @@ module gwadar_swdp #(
     .en_port_dup          (en_port_dup),
     .req_valid            (req_valid),
     .req_dest             (req_dest),
-    .req_class            (req_class),
+    .req_class_hot        (req_class_hot),
     .req_data_credits     (req_data_credits),
     .req_single           (req_single),
     .req_cut_through      (req_cut_through),

@@ -8,7 +8,7 @@ module swdp_alloc (
   // INGRESS REQUESTS
   input  logic [3:0]       req_valid,
   input  logic [3:0][2:0]  req_dest,
-  input  logic [3:0][1:0]  req_class,
+  input  logic [3:0][2:0]  req_class_hot,     // one-hot: completion, non-posted, posted
   input  logic [3:0][8:0]  req_data_credits,
   input  logic [3:0]       req_single,
   input  logic [3:0]       req_cut_through,
@@ -54,9 +54,6 @@ module swdp_alloc (
 );
 
   localparam int CLASSES = 3;
-  localparam logic [1:0] CLASS_POSTED = 2'd0;
-  localparam logic [1:0] CLASS_NON_POSTED = 2'd1;
-  localparam logic [1:0] CLASS_COMPLETION = 2'd2;
 
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] first);
     logic [3:0] result;
@@ -123,6 +120,7 @@ module swdp_alloc (
   logic [ASKERS-1:0]       ask_valid;
   logic [ASKERS-1:0][2:0]  ask_dest;
   logic [ASKERS-1:0][1:0]  ask_class;
+  logic [ASKERS-1:0][2:0]  ask_class_hot;
   logic [ASKERS-1:0][8:0]  ask_credits;
   logic [ASKERS-1:0]       ask_single;
   logic [ASKERS-1:0]       ask_cut;
@@ -138,7 +136,12 @@ module swdp_alloc (
 
   assign ask_valid = {cfg_posted_req_valid, cfg_cpl_req_valid, park_req_valid, req_valid};
   assign ask_dest = {{1'b0, cfg_posted_req_dest}, {1'b0, cfg_cpl_req_dest}, park_req_dest, req_dest};
-  assign ask_class = {CLASS_POSTED, CLASS_COMPLETION, {4{CLASS_NON_POSTED}}, req_class};
+  assign ask_class_hot = {3'b001, 3'b100, {4{3'b010}}, req_class_hot};
+  always_comb begin
+    for (int a = 0; a < ASKERS; a++) begin
+      ask_class[a] = {ask_class_hot[a][2], ask_class_hot[a][1]};
+    end
+  end
   assign ask_credits = {9'd0, cfg_cpl_req_data_credits, park_req_data_credits, req_data_credits};
   assign ask_single = {cfg_posted_req_single, cfg_cpl_req_single, park_req_single, req_single};
   assign ask_cut = {6'd0, req_cut_through};
@@ -203,6 +206,8 @@ module swdp_alloc (
   // so only a 9-bit compare is left in the grant cycle.
   logic [3:0][ASKERS-1:0] credit_ok;
 
+  // The class arrives one-hot from a register, so it selects the flags
+  // without a decode in the grant cycle.
   always_comb begin
     logic [8:0] data_bits;
     logic       hdr_pass;
@@ -212,32 +217,15 @@ module swdp_alloc (
     logic       high;
     for (int d = 0; d < 4; d++) begin
       for (int i = 0; i < ASKERS; i++) begin
-        case (ask_class[i])
-          2'd1: begin
-            data_bits = avail_data_q[d][1][8:0];
-            hdr_pass = infinite_hdr_q[d][1] | hdr_ok_q[d][1];
-            data_infinite = infinite_data_q[d][1];
-            low = data_low_q[d][1];
-            mid = data_mid_q[d][1];
-            high = data_high_q[d][1];
-          end
-          2'd2: begin
-            data_bits = avail_data_q[d][2][8:0];
-            hdr_pass = infinite_hdr_q[d][2] | hdr_ok_q[d][2];
-            data_infinite = infinite_data_q[d][2];
-            low = data_low_q[d][2];
-            mid = data_mid_q[d][2];
-            high = data_high_q[d][2];
-          end
-          default: begin
-            data_bits = avail_data_q[d][0][8:0];
-            hdr_pass = infinite_hdr_q[d][0] | hdr_ok_q[d][0];
-            data_infinite = infinite_data_q[d][0];
-            low = data_low_q[d][0];
-            mid = data_mid_q[d][0];
-            high = data_high_q[d][0];
-          end
-        endcase
+        data_bits = '0;
+        for (int c = 0; c < CLASSES; c++) begin
+          data_bits = data_bits | ({9{ask_class_hot[i][c]}} & avail_data_q[d][c][8:0]);
+        end
+        hdr_pass = (ask_class_hot[i] & (infinite_hdr_q[d] | hdr_ok_q[d])) != '0;
+        data_infinite = (ask_class_hot[i] & infinite_data_q[d]) != '0;
+        low = (ask_class_hot[i] & data_low_q[d]) != '0;
+        mid = (ask_class_hot[i] & data_mid_q[d]) != '0;
+        high = (ask_class_hot[i] & data_high_q[d]) != '0;
         credit_ok[d][i] = hdr_pass
                         & (data_infinite | mid
                            | (low & (data_bits >= ask_credits[i]))
@@ -535,14 +523,13 @@ module swdp_alloc (
         zone_next[d][c] = '0;
       end
       for (int i = 0; i < ASKERS; i++) begin
-        case (ask_class[i])
-          2'd1: base = data_sum[d][1];
-          2'd2: base = data_sum[d][2];
-          default: base = data_sum[d][0];
-        endcase
+        base = '0;
+        for (int c = 0; c < CLASSES; c++) begin
+          base = base | ({16{ask_class_hot[i][c]}} & data_sum[d][c]);
+        end
         candidate = base - {7'd0, ask_credits[i]};
         for (int c = 0; c < CLASSES; c++) begin
-          if (won[d][i] & (ask_class[i] == 2'(c))) begin
+          if (won[d][i] & ask_class_hot[i][c]) begin
             taken[d][c] = 1'b1;
             data_taken[d][c] = data_taken[d][c] | candidate;
             zone_next[d][c] = zone_next[d][c] | data_zone(candidate);

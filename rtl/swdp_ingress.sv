@@ -31,7 +31,7 @@ module swdp_ingress #(
   // REQUEST
   output logic                           req_valid,
   output logic [2:0]                     req_dest,
-  output logic [1:0]                     req_class,
+  output logic [2:0]                     req_class_hot,   // one-hot: completion, non-posted, posted
   output logic [8:0]                     req_data_credits,
   output logic                           req_single,
   output logic                           req_cut_through,
@@ -387,7 +387,6 @@ module swdp_ingress #(
   logic                   head_chance_q;      // head has made its cut-through request
   descriptor_t            head;
   logic                   queue_empty;
-  logic                   pop;
 
   assign head = queue_q[head_q];
   assign queue_empty = count_q == '0;
@@ -440,7 +439,7 @@ module swdp_ingress #(
   // REQUEST REGISTER
   logic                   req_valid_q;
   logic [2:0]             req_dest_q;
-  logic [1:0]             req_class_q;
+  logic [2:0]             req_class_hot_q;
   logic [8:0]             req_credits_q;
   logic                   req_single_q;
   logic                   req_cut_q;
@@ -521,7 +520,8 @@ module swdp_ingress #(
 
   always_ff @(posedge clock) begin
     req_dest_q <= candidate.dest;
-    req_class_q <= candidate.traffic_class;
+    req_class_hot_q <= {candidate.traffic_class == CLASS_COMPLETION, candidate.traffic_class == CLASS_NON_POSTED,
+                        candidate.traffic_class == CLASS_POSTED};
     req_credits_q <= candidate.credits;
     req_single_q <= candidate.extent == 6'd1;
     req_cut_q <= ~candidate_complete;
@@ -550,7 +550,8 @@ module swdp_ingress #(
   logic stream_read;
   logic stream_final;
   logic ring_read;
-  logic drop_head;
+  logic drop_free;
+  logic pop_idle;
   logic park_final;
 
   assign granted_ring = grant;
@@ -562,8 +563,8 @@ module swdp_ingress #(
 
   // Drops wait for an idle read port, so freeing stays in order and at most
   // one release or count falls in a cycle.
-  assign drop_head = ~queue_empty & candidate_discard & ~stream_active_q & ~park_active_q & ~granted;
-  assign pop = granted_ring | drop_head | park_final;
+  assign drop_free = ~queue_empty & candidate_discard & ~stream_active_q & ~park_active_q;
+  assign pop_idle = drop_free | park_final;
 
   assign last_read = stream_final;
   assign last_abort = stream_final & ~stream_hold_q & slot_abort[stream_slot_q];
@@ -607,12 +608,30 @@ module swdp_ingress #(
   end
 
   // QUEUE POINTERS
-  // Both outcomes are prepared before the grant is known.
   logic [COUNT_WIDTH-1:0] count_after_push;
   logic [COUNT_WIDTH-1:0] count_after_pop;
 
   assign count_after_push = count_q + COUNT_WIDTH'(capture_valid_q);
   assign count_after_pop = count_after_push - COUNT_WIDTH'(1);
+
+  // The grants come late in the cycle, so each register's next value is
+  // prepared for no grant, a parked grant and a ring grant, and the grants
+  // select among them at the end.
+  logic [INDEX_WIDTH-1:0] head_next;
+  logic [COUNT_WIDTH-1:0] count_next;
+  logic                   chance_next;
+  logic                   chance_idle;
+
+  assign chance_idle = pop_idle ? 1'b0 : (head_ready & ~candidate_complete) | head_chance_q;
+  assign head_next = grant      ? next_index(head_q)
+                   : park_grant ? (park_final ? next_index(head_q) : head_q)
+                   : (pop_idle ? next_index(head_q) : head_q);
+  assign count_next = grant      ? count_after_pop
+                    : park_grant ? (park_final ? count_after_pop : count_after_push)
+                    : (pop_idle ? count_after_pop : count_after_push);
+  assign chance_next = grant      ? 1'b0
+                     : park_grant ? ~park_final & head_chance_q
+                     : chance_idle;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -624,15 +643,9 @@ module swdp_ingress #(
       if (capture_valid_q) begin
         tail_q <= next_index(tail_q);
       end
-      if (pop) begin
-        head_q <= next_index(head_q);
-      end
-      count_q <= pop ? count_after_pop : count_after_push;
-      if (pop) begin
-        head_chance_q <= 1'b0;
-      end else if (head_ready & ~granted & ~candidate_complete) begin
-        head_chance_q <= 1'b1;
-      end
+      head_q <= head_next;
+      count_q <= count_next;
+      head_chance_q <= chance_next;
     end
   end
 
@@ -817,18 +830,26 @@ module swdp_ingress #(
   assign freed_next = freed_pointer + {7'd0, freed_pointer != done_pointer_q};
   assign read_pointer = stream_active_q ? stream_pointer_q : req_start_q;
 
+  // next done pointer without a grant and with a parked grant
+  logic [7:0] done_parked;
+  logic [7:0] done_idle;
+
+  assign done_parked = (stream_read & ~stream_hold_q) ? read_pointer + 8'd1
+                     : park_final ? park_finish_q
+                     : done_pointer_q;
+  assign done_idle = (stream_read & ~stream_hold_q) ? read_pointer + 8'd1
+                   : drop_free ? head.finish
+                   : park_final ? park_finish_q
+                   : done_pointer_q;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       done_pointer_q <= '0;
       freed_gray_q <= '0;
     end else begin
-      if (ring_read) begin
-        done_pointer_q <= read_pointer + 8'd1;
-      end else if (drop_head) begin
-        done_pointer_q <= head.finish;
-      end else if (park_final) begin
-        done_pointer_q <= park_finish_q;
-      end
+      done_pointer_q <= grant      ? read_pointer + 8'd1
+                      : park_grant ? done_parked
+                      : done_idle;
       freed_gray_q <= binary_to_gray(freed_next);
     end
   end
@@ -840,12 +861,12 @@ module swdp_ingress #(
   logic       count_event;
   logic       unroutable_q;
 
-  assign release_event = (stream_final & stream_non_posted_q) | (grant & req_single_q & req_non_posted_q)
-                       | (park_grant & park_req_single_q)
-                       | (drop_head & head.non_posted);
-  assign count_event = (stream_final & stream_count_q) | (grant & req_single_q & req_count_q)
-                     | (park_grant & park_req_single_q & park_req_count_q)
-                     | (drop_head & head.count & ~candidate_abort);
+  assign release_event = grant      ? (stream_final & stream_non_posted_q) | (req_single_q & req_non_posted_q)
+                       : park_grant ? (stream_final & stream_non_posted_q) | park_req_single_q
+                       : (stream_final & stream_non_posted_q) | (drop_free & head.non_posted);
+  assign count_event = grant      ? (stream_final & stream_count_q) | (req_single_q & req_count_q)
+                     : park_grant ? (stream_final & stream_count_q) | (park_req_single_q & park_req_count_q)
+                     : (stream_final & stream_count_q) | (drop_free & head.count & ~candidate_abort);
   assign release_count = {release_gray_q[1], release_gray_q[1] ^ release_gray_q[0]};
   assign release_next = release_count + 2'd1;
 
@@ -876,7 +897,7 @@ module swdp_ingress #(
   // OUTPUTS
   assign req_valid = req_valid_q;
   assign req_dest = req_dest_q;
-  assign req_class = req_class_q;
+  assign req_class_hot = req_class_hot_q;
   assign req_data_credits = req_credits_q;
   assign req_single = req_single_q;
   assign req_cut_through = req_cut_q;
