@@ -303,12 +303,20 @@ foreach gate $split_gates {
 # cell, and the routes of the rest are kept.
 # A session that split gates repairs no timing: the estimator stops on the new clock nets
 # (EST-0104, inconsistent parasitics state), and the next round judges them on their routed wires.
+# In F12 the estimate stopped on a net whose global route reached one of its two pins (RSZ-0074),
+# and the stage ended. The round now keeps the changes made up to that point, and the next round
+# judges them on extracted wires.
+proc repair_or_warn {kind args} {
+  if {[catch {repair_timing {*}$args} message]} {
+    utl::warn FLW 908 "ECO round $::round: $kind repair stopped: $message"
+  }
+}
 if {$split_count == 0 && [llength $rehung] == 0 && [llength $moved] == 0} {
   if {$mode eq "func" && $setup_wns < $setup_floor} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    repair_or_warn setup -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   }
   if {$hold_wns < $hold_floor} {
-    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    repair_or_warn hold -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   }
 }
 
