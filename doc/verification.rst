@@ -63,7 +63,7 @@ Runs
      - Three ports streaming to one egress with the round robin checked, back-to-back TLPs with no idle cycle, one NP credit left and two 1-beat reads, two cut-through requests in one cycle, a slow write from every port that loses its cut-through request to a stalled egress and must not leave before its last beat is in (``lost_cut_through_waits``), crossbar input 0 shared by port 0 and the configuration unit, back-to-back after a transmit stall, and a stalled tx0 while 2-beat requests to the configuration unit from ports 0 to 3, and the TLPs behind them, must pass. A stalled tx0 with its transmit register and skid buffer full, where 1-beat TLPs for tx0 wait and port 2's write passes its parked read. At every egress, the configuration unit's Unsupported Request waiting for a Cpl header credit and for a Cpl data limit more than 2^15 ahead of the consumed count, and its messages waiting for a P credit. Port 0's writes and completions passing its request parked for the configuration unit (a configuration read or write, or an unroutable read), while the unit's completion for port 0 or port 3 waits for a Cpl credit (``beside_waiting_completion``, ``beside_waiting_unsupported``). On every port, a 2-beat IOWr parked behind the port's own Unsupported Request that waits for a Cpl credit, later sent from its holding entry and counted once in the unroutable counters, which are then read (``parked_unsupported_counted``). Port 0's writes and port 2's Unsupported Request waiting at tx2, where the credit returned first lets its own TLP go alone (``turns_on_credit_return``), and where port 1's 17-beat write holds tx2 and at most one write of port 0 may leave before the Unsupported Request, in 12 trials (``turns_after_busy_egress``). Port 0 streaming writes of 4 to 17 beats to tx2 from a backlog while the configuration unit holds a PME_TO_Ack for tx0 and an Unsupported Request completion for tx1, one of them without a credit, where the other must leave after at most two of port 0's writes, counted from the time it takes alone, with its request arriving in 12 consecutive cycles (``turns_beside_port0_stream``).
      - DR-05
    * - ``test=credits``
-     - Infinite Cpl from InitFC, kept after an update, infinite headers with finite data, reads parked without NP credits while 70 writes and completions pass them, parked reads granted while their input streams a long write, data limits one credit short and exactly met, 70 64-byte writes with digest through 64 data credits, and 4110 256-byte writes through one egress so that both counters wrap. After a core reset, with finite Cpl and infinite P credits at every egress: completions from every other port waiting at the Cpl header limit and at the data limit and leaving on the update, and a CplD from each of them alone waiting one data credit short, a parked read leaving while a completion waits at its port's ring head, and the older of two parked reads leaving while the younger one waits. Ports 0 and 3, or 1 and 3, streaming writes of 4 to 17 beats to tx2 while port 1 or port 0 has a read parked for tx3 without an NP credit, where the 2-beat write behind the read must leave after at most two of their writes started more than 12 cycles after its header beat, arriving in 12 consecutive cycles (``write_beside_parked_read``).
+     - Infinite Cpl from InitFC, kept after an update, infinite headers with finite data, reads parked without NP credits while 70 writes and completions pass them, parked reads granted while their input streams a long write, data limits one credit short and exactly met, 70 64-byte writes with digest through 64 data credits, and 4110 256-byte writes through one egress so that both counters wrap. After a core reset, with finite Cpl and infinite P credits at every egress: completions from every other port waiting at the Cpl header limit and at the data limit and leaving on the update, and a CplD from each of them alone waiting one data credit short, a parked read leaving while a completion waits at its port's ring head, and the older of two parked reads leaving while the younger one waits. Ports 0 and 3, or 1 and 3, streaming writes of 4 to 17 beats to tx2 while port 1 or port 0 has a read parked for tx3 without an NP credit, where the 2-beat write behind the read must leave after at most two of their writes started more than 12 cycles after its header beat, arriving in 12 consecutive cycles (``write_beside_parked_read``). Before the core reset, port 3's 1-DW read parked for tx2 without an NP credit while ports 0 and 1 stream writes of 4 to 17 beats to tx2 and port 3 streams 200 completions without data to tx1, with the credit returned in 12 consecutive cycles, where the read must leave after at most two of their writes started after the time it takes alone (``parked_read_beside_own_stream``). On every port, a slow write behind a slow CAS that asked once as cut-through and was parked for lack of an NP credit, with the port's older parked read granted in one of 32 consecutive cycles, where the write must cut through to its idle egress (``cut_through_after_parking``).
      - DR-01, DR-02, DR-05, DR-16, DR-18
    * - ``test=abort``
      - Link-layer abort stored and dropped, abort after cut-through nullified, poisoned TLPs, malformed writes at 5, 6, 18 and 33 beats with and without digest (early, exact and late end, slow and at full rate, extent 33 always dropped), 1-beat TLPs with a late end, non-posted TLPs over 4 beats dropped, a 128-bit CAS with digest parked and sent whole, start inside a TLP, beats outside a TLP, aborted and malformed configuration requests, and on every port a write that ends early with the next write directly behind it.
@@ -228,12 +228,31 @@ After the four RTL mends of commit 6333f55 and their tests, the function checks 
 
 We checked the checks by building the bench on copies of the RTL with one fault each: a fixed-priority allocator, a credit test that allows one data credit too many, no Type 1 conversion, no release pulses, byte enables ignored on one register, and no ``txP_abort``. Every fault failed at least one run.
 
-``write_beside_parked_read`` and ``turns_beside_port0_stream`` fail on the RTL of commit df79a5d, and every other run passes (``signoff run signoff/gwadar_swdp.toml -j 4 --only lock,design,bench``). That RTL offered the ring head and the oldest parked entry in alternate cycles, and the configuration unit's two holders likewise, whether or not they could be granted. When the egress or crossbar input 0 came free every even number of cycles, the request that could not be granted was the one offered each time. The write behind a parked read then waited for up to 19 writes of the other ports in 6 of 12 phases at every length, with port 1 or port 0 as the parked port. The configuration unit's TLP waited for up to 20 of port 0's writes in 6 of 12 phases at 4, 6, 8 and 16 beats. At 5 and 17 beats it passed, because the alternation and the free cycle come into step after one more write. On the RTL of commit aeaa7ba, where the allocator chooses among the requests that can be granted, both pass in every phase and at every length, with at most one write ahead of the parked port's write and none ahead of the configuration unit's TLP. The twelve runs took 2.1 s together, and the bench check 71 s with its build.
+Three runs check that a request that can be granted is seen by its egress's round robin, whatever the pattern of the other requests of its input. Each fails on the RTL before the rule it checks and passes on the present RTL (``signoff run signoff/gwadar_swdp.toml -j 4 --only lock,design,bench``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Run
+     - RTL before the rule
+     - Present RTL
+   * - ``write_beside_parked_read``
+     - df79a5d: fails in 6 of 12 phases at every length, up to 19 writes ahead
+     - at most 1 write ahead
+   * - ``turns_beside_port0_stream``
+     - df79a5d: fails in 6 of 12 phases at 4, 6, 8 and 16 beats, up to 20 writes ahead
+     - no write ahead
+   * - ``parked_read_beside_own_stream``
+     - 10e9921: fails in 12 of 12 phases at 4, 6, 8 and 16 beats, where the read leaves only after the writes end (20 to 76 ahead); passes at 5 and 17 beats with at most 2 ahead
+     - at most 1 write ahead
+
+At df79a5d an ingress offered its ring head and its oldest parked entry in alternate cycles, and the configuration unit its two holders likewise. At 10e9921 both requests of an ingress dropped for one cycle after any grant to it, so a parked request stood only in the cycles of its ring head's grants. In both, when the egress came free every even number of cycles, the request that could be granted was absent in those cycles.
 
 Mutants
 -------
 
-On the RTL of commit aeaa7ba the draw changed, because the allocator's requesters were rewritten. With the bench of that commit the check caught 25 of the 30 mutants drawn over all modules (26 needed) and 15 of the 20 in control logic (14 needed). Four tests were then added, each for a rule of the interface note that no run held before, and the check caught 26 of 30 and 18 of 20. Under each of the four mutants the run named below failed, and without a mutant every run passed. Which requester and egress a mutant of the allocator's loops touches was read from the mutated netlist of the check. The figures in the table come from copies of the RTL with the same change, built with the bench.
+On the present RTL the check catches 26 of the 30 mutants drawn over all modules (86.7%, at least 85% needed) and 18 of the 20 in control logic (90%, at least 70% needed), with the bench of this commit (``signoff run --only lock,design,bench,mutants,coverage``). The draw changed with the allocator's requesters (aeaa7ba) and with the grant-late selects and the one-hot class (30026e3), because the drawn expressions were rewritten. The tests below were added for mutants of these draws, each for a rule of the interface note that no run held before. Under each mutant the run named failed, and without a mutant every run passed. Which requester and egress a mutant of the allocator's loops touches was read from the mutated netlist of the check. The figures come from copies of the RTL with the same change, built with the bench.
 
 .. list-table::
    :header-rows: 1
@@ -244,16 +263,19 @@ On the RTL of commit aeaa7ba the draw changed, because the allocator's requester
      - How
    * - ``swdp_alloc``, ``credit_ok``: ``infinite_hdr_q`` of NP at egress 0 read as 0, for ingress 1's ring head
      - ``test=latency``
-     - A read from port 1 to tx0, where the partner advertises infinite NP headers, is not granted from the ring head, so it is parked and sent from its holding entry. It still arrives, but 15 cycles after its header beat. The run now fails when any sample exceeds the 12 cycles of the interface note.
+     - A read from port 1 to tx0, where the partner advertises infinite NP headers, is not granted from the ring head, so it is parked and sent from its holding entry. It still arrives, but 15 cycles after its header beat. The run fails when any sample exceeds the 12 cycles of the interface note.
    * - ``swdp_alloc``, ``credit_ok``: the flag of a data limit just over 2^15 ahead stuck at 1, for ingress 0's ring head at egress 2
      - ``test=credits``
-     - A CplD from port 0 to tx2 with one Cpl data credit too few is granted, and the partner reports the overdraw. Each source now sends such a CplD alone to each egress.
+     - A CplD from port 0 to tx2 with one Cpl data credit too few is granted, and the partner reports the overdraw. Each source sends such a CplD alone to each egress.
    * - ``swdp_ingress``, ``head_chance_q``: set by a complete head instead of an incomplete one, on port 3
      - ``test=contention``
-     - A slow write from port 3 that lost its cut-through request to a stalled tx1 asks again as cut-through, and leaves tx1 49 ns before its last beat is in. Every port now sends such a write, which must be stored and forwarded.
+     - A slow write from port 3 that lost its cut-through request to a stalled tx1 asks again as cut-through, and leaves tx1 49 ns before its last beat is in. Every port sends such a write, which must be stored and forwarded.
    * - ``swdp_ingress``, ``stream_count_q``: the parked grant taken as a ring grant, on port 3
      - ``test=contention``
      - Port 3's 2-beat IOWr, parked while the configuration unit holds the port's Unsupported Request for lack of a Cpl credit, is sent from its holding entry without its count, and the configuration read of the counters returns 6 for port 3 instead of 7.
+   * - ``swdp_ingress``, ``chance_next``: ``park_final`` read as 0 where a parked entry is granted, on port 3
+     - ``test=credits``
+     - When the older parked read is granted in the cycle in which a slow CAS's parking ends, the CAS's spent cut-through chance passes to the slow write behind it, which is then stored and forwarded. Every port runs it with the read's credit in 32 consecutive cycles (``cut_through_after_parking``), and the write fails to cut through in phase 17 on each port.
 
 The four survivors of this draw change nothing that the interface note specifies:
 
@@ -266,11 +288,11 @@ The four survivors of this draw change nothing that the interface note specifies
    * - ``swdp_clock_ctrl``: ``en_port_dup_q[2]`` stuck at 1
      - As in the earlier draw below.
    * - ``swdp_ingress``, ``sram_ren``: ``~stream_active_q`` read as 1, on port 3
-     - As in the earlier draw below.
-   * - ``swdp_alloc``, ``credit_ok``: the match of class 2 inverted, for ingress 3's ring head at egress 3
-     - It swaps the posted and completion data limits against which ingress 3's ring head is checked at egress 3, and ingress 3 never asks for egress 3. A TLP that port 3 sends into its own window or bus range is unroutable, so it is dropped or goes to the configuration unit.
+     - As in the earlier draw below. A ring request may now stand while a parked TLP streams, and the extra read then takes the stream's own address, whose data is not used.
    * - ``swdp_ingress``: ``capture_credits_q[6]`` stuck at 0, on port 1
      - As in the earlier draw below.
+   * - ``swdp_alloc``, ``zone_next``: the flag of a data limit just over 2^15 ahead stuck at 0 after a grant
+     - A grant needs the data flags before it, and a grant from the mid or low zone or from the high zone's own test leaves the available credits at or below 2^15, so the flag after a grant can be set only when a credit update or a give-back in the same cycle carries the available credits more than 2^15 past the TLP's need. The flag is set again at the next update. We did not write a test for that cycle, and the mutant survives every run.
 
 Two control survivors are also left, within the bar:
 

@@ -118,6 +118,8 @@ Changes after the freeze:
 | 6333f55 | a poisoned configuration write is not applied and is answered with UR (`swdp_config`) | PCIe Base Specification, Rules for Use of Data Poisoning: a poisoned configuration write must not modify its target; the block wrote port 1's memory window and completed with status 000 |
 | 6333f55 | UR completions of reads carry the read's Byte Count and Lower Address, and of AtomicOps the operand size (`swdp_config`) | PCIe Base Specification, Completion Rules: an unroutable MRd of Length 1, First DW BE 0001 at 0x1234 was answered with Byte Count 4 and Lower Address 0, where the rules give 1 and 0x34 |
 | aeaa7ba | each ingress presents its ring head and its oldest parked entry as two requests, and the configuration unit its completion and posted holders; the allocator chooses for each input among the requests that can be granted in the cycle, with turns that pass on grants alone (`swdp_ingress`, `swdp_config`, `swdp_alloc`, top); the configuration unit registers which holder was granted and selects the beat in the next cycle | the bench runs `write_beside_parked_read` and `turns_beside_port0_stream` (6d9ea72) failed on df79a5d, against the interface (Ordering and forwarding, Completions): with ports 0 and 3 streaming writes to tx2 and port 1's read parked without an NP credit, port 1's write for tx2 waited for up to 19 of their writes in 6 of 12 arrival phases at every length, and the configuration unit's PME_TO_Ack or Unsupported Request waited for up to 20 of port 0's writes. The ingress and the unit turned between their two requests in every cycle, and the turn locked in phase with an egress or input that frees every L cycles |
+| 6876d6d | each request drops for one cycle after its own grant only: an ingress's ring head and parked entry, and the configuration unit's completion and posted holders (`swdp_ingress`, `swdp_config`) | the bench run `parked_read_beside_own_stream` failed on 10e9921, against the interface (Ordering and forwarding): with port 3 streaming 1-beat completions to tx1 and ports 0 and 1 streaming 4-, 6-, 8- or 16-beat writes to tx2, port 3's read parked for tx2 left only after their writes ended, in 12 of 12 credit phases. Both requests dropped after any grant to the ingress, so the parked request stood only in the cycles of its ring head's grants, and tx2 came free in the others |
+| 30026e3 | the ingress prepares its ring pointers, count, chance flag, done pointer and release and count events for each grant outcome and lets the grants select at the end; the request class reaches the allocator one-hot from its register (`swdp_ingress`, `swdp_alloc`, top) | run F12's global route report: setup -25.4 ps (TNS -534 ps) at SS, every violating path from port 0's request class through the class decode, the credit check, the input's choice and the round robin to port 1's `done_pointer_q`, `head_q` and `release_gray_q` and port 3's `count_q` (runs/requester_choice.rst) |
 
 ## Open items
 
@@ -131,8 +133,8 @@ tb/pending holds the open items of the sign-off command, one list for all releas
 
 - Hold closed at +1.10 ps (`shift` FF) in F11, against +5.23 ps in F6. The ECO stage repairs hold only below 0 and takes a repaired path 5 ps past it, so a path that the earlier stages left just above 0 stays there.
 - `flow/eco_moves.txt` names cells of F9's layout, chosen from F9's and F10's sign-off reports, and serves only run F11 at commit 43e9c3b (`ECO_MOVES=flow/eco_moves.txt`); the build and CI do not read it. Its two clock buffer moves are now a rule of the clock stage (`flow/clock_straps.tcl`), judged on no sign-off run yet, and its resize is replaced by a 10% slew margin in global route's `repair_design`, also unjudged. The grid leaves each SRAM pair's register channel one M5 strap pair.
-- The mended input 0 arbiter puts both requesters' credit checks in front of the choice for input 0. Before global route's repair the worst path at SS ended at the allocator's data credit flags (-60.6 ps), and F11's worst setup path runs from port 0's request class through the grant to port 1's done pointer (+5.15 ps).
-- The input 0 arbiter chooses between the requesters that could win some egress, before the egress's round robin. When the chosen one loses that round robin to another port, input 0 sends nothing in that cycle, although the other requester might have been granted. This costs one cycle and was found by reading the RTL; no test measures it.
+- Each input's choice needs the credit checks of all its requests, so the credit check, the choice and the egress's round robin lie in series in the grant cycle, and input 0 adds a second choice between ingress 0 and the configuration unit. These are the block's longest paths.
+- Each input chooses among its requests that could win some egress, before the egresses' round robins. When the chosen request loses its round robin to another port, the input sends nothing in that cycle, although another of its requests might have been granted at another egress. This costs one cycle and was found by reading the RTL; no test measures it.
 - A read longer than 1 DW with First DW BE 0000, which PCIe does not allow and the interface note does not define, gets a Byte Count computed with all four first bytes disabled. The tests avoid it.
 - Release 2.0 is deferred (above). Its last runs' open points stand as they were found: run L5's sign-off failed only the clock slew limit at TT (86.1 ps on 176 flops' clock pins behind 16 local gates); run L7's ECO rounds read new misses after each routing, whose cause was not found; the feed trees of the local gates reach 130.8 ps of slew at TT, which no limit binds; the slew stage's 20% margin was set from one net; run L5 is not one make command on one commit; and the views in `handoff/lp/` are L5's (runs/low_power.rst).
 - No simulation exercises the capture protocol (DR-43 in doc/design_review.rst). Its gate, reset and SRAM cases rest on the interface note and on timing.
