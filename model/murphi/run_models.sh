@@ -6,6 +6,7 @@ root=$(cd "$here/../.." && pwd)
 out="$root/build/model"
 threads=${MODEL_THREADS:-6}
 limit=${MODEL_SECONDS:-300}
+settings=${MODEL_SET:-}
 
 if [ $# -gt 0 ]; then
   models=("$@")
@@ -31,13 +32,34 @@ failed=0
 
 for model in "${models[@]}"; do
   name=$(basename "$model" .m)
-  log="$out/$name.log"
 
   if [ ! -f "$model" ]; then
     echo "FAIL $name: no file $model"
     failed=$((failed + 1))
     continue
   fi
+
+  # CHANGED CONSTANTS
+  # MODEL_SET="NAME=VALUE ..." runs a copy with those constants changed, under
+  # a name that carries them.
+  if [ -n "$settings" ]; then
+    copy="$out/$name.m"
+    cp "$model" "$copy"
+    for setting in $settings; do
+      key=${setting%%=*}
+      value=${setting#*=}
+      name="${name}_${key,,}_${value,,}"
+      if ! grep -q "^  $key: .*;" "$copy"; then
+        echo "FAIL $name: no constant $key in $model"
+        failed=$((failed + 1))
+        continue 2
+      fi
+      sed -i "s/^  $key: [^;]*;/  $key: $value;/" "$copy"
+    done
+    mv "$copy" "$out/$name.m"
+    model="$out/$name.m"
+  fi
+  log="$out/$name.log"
 
   # GENERATE AND COMPILE
   # The pipeline model's clock rule is always enabled, so stuck detection

@@ -6,12 +6,23 @@ const
   DESC_ENTRIES: 2;
   NP_ENTRIES: 2;
   TLPS_PORT0: 2;            -- TLPs that each link sends in a run
-  TLPS_PORT1: 3;
+  TLPS_PORT1: 2;
   COMPLETIONS: 1;           -- completions that the configuration unit sends
+  MESSAGES: 1;              -- posted messages that it sends
   P_HDR_CAPACITY: 1;        -- receive buffer of a link partner
   P_DATA_CAPACITY: 1;
   NP_HDR_CAPACITY: 1;
   QUIET_LIMIT: 16;          -- cycles allowed to finish once the outside is quiet
+
+  -- 0: a request drops for one cycle after its own grant
+  -- 1: both requests of an ingress or of the configuration unit drop after any grant to it
+  -- 2: an ingress presents its ring head and its parked entry in alternate cycles
+  REQUEST_RULE: 0;
+
+  HEADS: 0;                 -- requester numbers, ring head i is HEADS + i
+  PARKED: PORTS;            -- oldest parked entry of ingress i is PARKED + i
+  CPL_HOLDER: 2 * PORTS;
+  POSTED_HOLDER: 2 * PORTS + 1;
 
 -- TYPES
 
@@ -20,12 +31,14 @@ type
   source_t: 0..PORTS;
   hold_index_t: 0..NP_ENTRIES-1;
   ring_index_t: 0..DESC_ENTRIES-1;
-  candidate_t: 0..NP_ENTRIES;           -- 0 is the ring head, j + 1 holding entry j
+  requester_t: 0..2 * PORTS + 1;
 
   -- MWr: posted, 2 beats, 1 header and 1 data credit
   -- MRd: non-posted, 1 beat, 1 header credit
   -- Cpl: from the configuration unit, 1 beat, infinite credits unless
   --      partner 0 holds them
+  -- The configuration unit's posted message has the beats and credits of a
+  -- MWr.
   kind_t: enum { MWR, MRD, CPL };
   class_t: enum { POSTED, NONPOSTED };
 
@@ -54,8 +67,8 @@ type
     ring: array [ring_index_t] of tlp_t;
     hold_count: 0..NP_ENTRIES;
     hold: array [hold_index_t] of tlp_t;          -- oldest first
-    req_valid: boolean;
-    req: candidate_t;
+    head_valid: boolean;                          -- request registers
+    park_valid: boolean;
     stream_left: 0..1;                            -- reads still to come
     stream: tlp_t;
     read: beat_t;                                 -- read data register
@@ -68,7 +81,9 @@ type
     input_busy: array [port_t] of boolean;
     egress_busy: array [port_t] of boolean;
     first: array [port_t] of port_t;              -- round-robin priority per egress
-    config_first: boolean;                        -- input 0 arbiter
+    config_first: boolean;                        -- input 0 turn
+    parked_first: array [port_t] of boolean;      -- ring head against parked entry
+    posted_first: boolean;                        -- completion against posted holder
     out: array [port_t] of beat_t;
   end;
 
@@ -96,7 +111,11 @@ var
 
   -- ungated
   unseen: array [port_t] of unseen_t;             -- synchronized write pointer ahead
-  completion: unseen_t;                           -- configuration unit holder
+  completion: unseen_t;                           -- configuration unit holders
+  posted: unseen_t;
+  cpl_req: boolean;
+  posted_req: boolean;
+  config_stream: unseen_t;                        -- second beat still to send
   config_read: beat_t;
   stage1: array [port_t] of update_t;
   stage2: array [port_t] of update_t;
@@ -106,11 +125,13 @@ var
   -- outside the block
   left: array [port_t] of 0..TLPS_PORT0 + TLPS_PORT1;
   completions_left: 0..COMPLETIONS;
+  messages_left: 0..MESSAGES;
   partner: array [port_t] of partner_t;
   delivered: array [source_t] of 0..TLPS_PORT0 + TLPS_PORT1;
   np_stalled: boolean;                            -- partner 1 never frees NP credits
   cpl_stalled: boolean;                           -- partner 0 has no Cpl credit and frees none
   quiet_edges: 0..QUIET_LIMIT;
+  dropped: array [requester_t] of boolean;       -- withdrawn, its TLP still held
 
 -- FUNCTIONS
 
@@ -122,20 +143,65 @@ begin
   return 1;
 end;
 
-function Candidate(p: port_region_t; c: candidate_t): tlp_t;
+function InputOf(r: requester_t): port_t;
 begin
-  if c = 0 then
-    return p.ring[0];
+  if r < PARKED then
+    return r - HEADS;
+  elsif r < CPL_HOLDER then
+    return r - PARKED;
   end;
-  return p.hold[c - 1];
+  return 0;
 end;
 
-function Present(p: port_region_t; c: candidate_t): boolean;
+function SourceOf(r: requester_t): source_t;
 begin
-  if c = 0 then
-    return p.ring_count > 0;
+  if r >= CPL_HOLDER then
+    return CONFIG;
   end;
-  return c <= p.hold_count;
+  return InputOf(r);
+end;
+
+-- While the posted holder has a broadcast copy for port 1 to send, ingress
+-- 0's ring head does not ask.
+function Blocked(): boolean;
+begin
+  return posted.valid & posted.tlp.dest = 1;
+end;
+
+function Holds(r: requester_t): boolean;
+begin
+  if r = CPL_HOLDER then
+    return completion.valid;
+  elsif r = POSTED_HOLDER then
+    return posted.valid;
+  elsif r >= PARKED then
+    return port[r - PARKED].hold_count > 0;
+  end;
+  return port[r - HEADS].ring_count > 0 & !(r = HEADS & Blocked());
+end;
+
+function Held(r: requester_t): tlp_t;
+begin
+  if r = CPL_HOLDER then
+    return completion.tlp;
+  elsif r = POSTED_HOLDER then
+    return posted.tlp;
+  elsif r >= PARKED then
+    return port[r - PARKED].hold[0];
+  end;
+  return port[r - HEADS].ring[0];
+end;
+
+function Asks(r: requester_t): boolean;
+begin
+  if r = CPL_HOLDER then
+    return cpl_req;
+  elsif r = POSTED_HOLDER then
+    return posted_req;
+  elsif r >= PARKED then
+    return port[r - PARKED].park_valid;
+  end;
+  return port[r - HEADS].head_valid;
 end;
 
 function CreditOk(e: port_t; a: credits_t; k: kind_t): boolean;
@@ -188,15 +254,6 @@ begin
   undefine p.hold[p.hold_count];
 end;
 
-procedure RemoveCandidate(var p: port_region_t; c: candidate_t);
-begin
-  if c = 0 then
-    RingPop(p);
-  else
-    HoldRemove(p, c - 1);
-  end;
-end;
-
 -- REGION TERMS
 
 function NpInBlock(i: port_t): 0..DESC_ENTRIES + NP_ENTRIES + 1;
@@ -226,6 +283,9 @@ begin
   if config_read.valid & config_read.dest = e then
     return true;
   end;
+  if config_stream.valid & config_stream.tlp.dest = e then
+    return true;
+  end;
   for i: port_t do
     if port[i].read.valid & port[i].read.dest = e then
       return true;
@@ -242,7 +302,8 @@ begin
   return unseen[p].valid
     | port[p].ring_count > 0
     | port[p].hold_count > 0
-    | port[p].req_valid
+    | port[p].head_valid
+    | port[p].park_valid
     | port[p].stream_left > 0
     | port[p].read.valid
     | port[p].transmit.valid
@@ -252,6 +313,9 @@ end;
 function PortWake(p: port_t): boolean;
 begin
   if completion.valid & completion.tlp.dest = p then
+    return true;
+  end;
+  if posted.valid & posted.tlp.dest = p then
     return true;
   end;
   for i: port_t do
@@ -273,11 +337,11 @@ end;
 
 function XbarBusy(): boolean;
 begin
-  if config_read.valid | completion.valid then
+  if config_read.valid | completion.valid | posted.valid | config_stream.valid then
     return true;
   end;
   for i: port_t do
-    if port[i].ring_count > 0 | port[i].hold_count > 0 | port[i].req_valid
+    if port[i].ring_count > 0 | port[i].hold_count > 0 | port[i].head_valid | port[i].park_valid
        | port[i].stream_left > 0 | port[i].read.valid then
       return true;
     end;
@@ -293,7 +357,7 @@ end;
 
 function XbarWake(): boolean;
 begin
-  return completion.valid | exists i: port_t do unseen[i].valid end;
+  return completion.valid | posted.valid | exists i: port_t do unseen[i].valid end;
 end;
 
 -- START
@@ -307,8 +371,8 @@ ruleset stall: 0..2 do
       undefine port[i].ring;
       port[i].hold_count := 0;
       undefine port[i].hold;
-      port[i].req_valid := false;
-      undefine port[i].req;
+      port[i].head_valid := false;
+      port[i].park_valid := false;
       port[i].stream_left := 0;
       undefine port[i].stream;
       NoBeat(port[i].read);
@@ -330,16 +394,28 @@ ruleset stall: 0..2 do
       xbar.input_busy[i] := false;
       xbar.egress_busy[i] := false;
       xbar.first[i] := 0;
+      xbar.parked_first[i] := false;
       NoBeat(xbar.out[i]);
     end;
     xbar.config_first := false;
+    xbar.posted_first := false;
     completion.valid := false;
     undefine completion.tlp;
+    posted.valid := false;
+    undefine posted.tlp;
+    cpl_req := false;
+    posted_req := false;
+    config_stream.valid := false;
+    undefine config_stream.tlp;
     NoBeat(config_read);
     en_xbar := false;
     left[0] := TLPS_PORT0;
     left[1] := TLPS_PORT1;
     completions_left := COMPLETIONS;
+    messages_left := MESSAGES;
+    for r: requester_t do
+      dropped[r] := false;
+    end;
     for s: source_t do
       delivered[s] := 0;
     end;
@@ -359,10 +435,15 @@ begin
   return cpl_stalled & t.dest = 0;
 end;
 
+-- Only the oldest parked entry asks, so a younger one waits behind a read for
+-- the stalled partner.
 function AllSentExceptStalled(): boolean;
 begin
   return completions_left = 0
+    & messages_left = 0
     & (completion.valid -> StalledCpl(completion.tlp))
+    & !posted.valid
+    & !config_stream.valid
     & forall i: port_t do
         left[i] = 0
         & !unseen[i].valid
@@ -370,7 +451,7 @@ begin
         & !port[i].read.valid
         & !port[i].transmit.valid
         & (forall k: ring_index_t do k < port[i].ring_count -> StalledNp(port[i].ring[k]) end)
-        & (forall j: hold_index_t do j < port[i].hold_count -> StalledNp(port[i].hold[j]) end)
+        & (forall j: hold_index_t do j < port[i].hold_count -> StalledNp(port[i].hold[0]) end)
       end;
 end;
 
@@ -379,6 +460,7 @@ end;
 function Quiet(): boolean;
 begin
   return completions_left = 0
+    & messages_left = 0
     & forall e: port_t do
         left[e] = 0
         & partner[e].fill.p_hdr = 0
@@ -391,10 +473,10 @@ end;
 -- does in the cycle before it: a TLP whose write pointer arrives on each port
 -- (0 none, else a kind from ArrivalOf, of which port 0 sends the first two),
 -- one credit return (0 none, 1 or 2 a posted return from partner 0 or 1, 3 or
--- 4 a non-posted one) and a completion made by the configuration unit (0 none,
--- 1 or 2 its destination plus one). Egress 1 is the one that both ingresses
--- and the configuration unit contend for, and its partner may stall reads.
--- Port 1 also reads from port 0.
+-- 4 a non-posted one) and a TLP made by the configuration unit (0 none, 1 or 2
+-- a completion for port 0 or 1, 3 a broadcast copy for port 1). Egress 1 is the one that both ingresses and the configuration
+-- unit contend for, and its partner may stall reads. Port 1 also reads from
+-- port 0.
 
 function ArrivalOf(a: 1..3): tlp_t;
 var t: tlp_t;
@@ -432,22 +514,25 @@ begin
   return false;
 end;
 
-ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
+ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..3 do
   rule "clock edge"
     (a0 != 0 -> CanArrive(0, ArrivalOf(a0)))
     & (a1 != 0 -> CanArrive(1, ArrivalOf(a1)))
     & (r != 0 -> CanFree(r))
-    & (c != 0 -> completions_left > 0 & !completion.valid)
+    & ((c = 1 | c = 2) -> completions_left > 0 & !completion.valid)
+    & (c = 3 -> messages_left > 0 & !posted.valid & !config_stream.valid)
   ==>
   var
     next_port: array [port_t] of port_region_t;
     next_xbar: xbar_region_t;
-    asks: array [source_t] of boolean;            -- request on the crossbar input
-    asked: array [source_t] of tlp_t;
-    can_win: array [source_t] of boolean;        -- some egress would grant it now
-    granted: array [source_t] of boolean;
+    asks: array [requester_t] of boolean;
+    can_win: array [requester_t] of boolean;     -- it asks and some egress would grant it
+    could_win: array [requester_t] of boolean;   -- the same, had it asked
+    chosen: array [requester_t] of boolean;      -- the input's choice
+    granted: array [requester_t] of boolean;
+    pick_parked: array [port_t] of boolean;
+    pick_posted: boolean;
     pick_config: boolean;
-    winner: source_t;
     found: boolean;
     input: port_t;
     arrival: array [port_t] of 0..3;
@@ -455,7 +540,11 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
     new_port_en: array [port_t] of boolean;
     new_xbar_en: boolean;
     t: tlp_t;
-    position: candidate_t;
+    parked_now: boolean;
+    any_grant: boolean;
+    head_ok: boolean;
+    park_ok: boolean;
+    leaves: array [requester_t] of boolean;
   begin
     -- PROGRESS
     -- Once the outside is quiet the block has no choices left, so every TLP
@@ -484,76 +573,73 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
     new_xbar_en := XbarBusy() | XbarWake();
 
     -- REQUESTS
-    for s: source_t do
-      asks[s] := false;
-      granted[s] := false;
-      undefine asked[s];
-    end;
-    for i: port_t do
-      if port[i].req_valid then
-        asks[i] := true;
-        asked[i] := Candidate(port[i], port[i].req);
-      end;
-    end;
-    if completion.valid then
-      asks[CONFIG] := true;
-      asked[CONFIG] := completion.tlp;
-    end;
-
     -- The duplicate enables qualify every grant: the crossbar region and the
     -- source port region must be clocked at this edge.
-    for s: source_t do
-      can_win[s] := false;
-      if asks[s] then
-        if s = CONFIG then
-          input := 0;
-        else
-          input := s;
-        end;
-        t := asked[s];
-        can_win[s] := !xbar.input_busy[input]
-                      & !xbar.egress_busy[t.dest]
-                      & CreditOk(t.dest, xbar.avail[t.dest], t.kind)
-                      & en_xbar
-                      & (s = CONFIG | en_port[input]);
+    for q: requester_t do
+      could_win[q] := false;
+      if Holds(q) then
+        input := InputOf(q);
+        t := Held(q);
+        could_win[q] := !xbar.input_busy[input]
+                        & !xbar.egress_busy[t.dest]
+                        & CreditOk(t.dest, xbar.avail[t.dest], t.kind)
+                        & en_xbar
+                        & (q >= CPL_HOLDER | en_port[input]);
+      end;
+      asks[q] := Asks(q);
+      can_win[q] := could_win[q] & asks[q];
+      granted[q] := false;
+    end;
+
+    -- A request that has asked for its present TLP stays in view while it can
+    -- be granted. The configuration unit's requests are reloaded in the cycle
+    -- after its second beat, which is the one exception.
+    for q: requester_t do
+      if dropped[q] & could_win[q] then
+        assert q >= CPL_HOLDER & config_read.valid & config_read.last & config_read.kind = MWR
+               "request hidden while it could be granted";
       end;
     end;
 
-    -- Ingress 0 and the configuration unit share crossbar input 0. Only a
-    -- requester that can win is chosen, so one that cannot never hides the
-    -- other.
-    pick_config := can_win[CONFIG] & (xbar.config_first | !can_win[0]);
-
-    next_xbar.first := xbar.first;
+    -- INPUT CHOICE
+    -- Each input chooses among the requests that can be granted now, and each
+    -- turn passes on grants alone.
+    for i: port_t do
+      pick_parked[i] := can_win[PARKED + i] & (xbar.parked_first[i] | !can_win[HEADS + i]);
+    end;
+    pick_posted := can_win[POSTED_HOLDER] & (xbar.posted_first | !can_win[CPL_HOLDER]);
+    pick_config := (can_win[CPL_HOLDER] | can_win[POSTED_HOLDER])
+                   & (xbar.config_first | !(can_win[HEADS] | can_win[PARKED]));
+    for i: port_t do
+      chosen[HEADS + i] := !pick_parked[i] & !(i = 0 & pick_config);
+      chosen[PARKED + i] := pick_parked[i] & !(i = 0 & pick_config);
+    end;
+    chosen[CPL_HOLDER] := pick_config & !pick_posted;
+    chosen[POSTED_HOLDER] := pick_config & pick_posted;
 
     -- EGRESS ALLOCATORS
+    next_xbar := xbar;
     for e: port_t do
       found := false;
       for n: port_t do
         input := (xbar.first[e] + n) % PORTS;
-        if !found then
-          if input = 0 & pick_config then
-            winner := CONFIG;
-          else
-            winner := input;
-          end;
-          if can_win[winner] & asked[winner].dest = e then
-            found := true;
-            granted[winner] := true;
-            next_xbar.first[e] := (input + 1) % PORTS;
+        for q: requester_t do
+          if !found & InputOf(q) = input & chosen[q] & can_win[q] then
+            t := Held(q);
+            if t.dest = e then
+              found := true;
+              granted[q] := true;
+              next_xbar.first[e] := (input + 1) % PORTS;
+            end;
           end;
         end;
       end;
     end;
 
     -- CROSSBAR REGION
-    next_xbar.avail := xbar.avail;
-    next_xbar.input_busy := xbar.input_busy;
-    next_xbar.egress_busy := xbar.egress_busy;
-
-    for s: source_t do
-      if granted[s] then
-        t := asked[s];
+    for q: requester_t do
+      if granted[q] then
+        t := Held(q);
         switch t.kind
           case MWR:
             next_xbar.avail[t.dest].p_hdr := next_xbar.avail[t.dest].p_hdr - 1;
@@ -563,7 +649,7 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
           case CPL:
         end;
         if Beats(t.kind) > 1 then
-          next_xbar.input_busy[s] := true;
+          next_xbar.input_busy[InputOf(q)] := true;
           next_xbar.egress_busy[t.dest] := true;
         end;
       end;
@@ -575,6 +661,10 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
         next_xbar.input_busy[i] := false;
         next_xbar.egress_busy[port[i].stream.dest] := false;
       end;
+    end;
+    if config_stream.valid then
+      next_xbar.input_busy[0] := false;
+      next_xbar.egress_busy[config_stream.tlp.dest] := false;
     end;
 
     for e: port_t do
@@ -590,11 +680,17 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
       end;
     end;
 
-    -- The turn passes on grants alone.
-    if granted[0] | granted[CONFIG] then
+    -- turns
+    for i: port_t do
+      if granted[HEADS + i] | granted[PARKED + i] then
+        next_xbar.parked_first[i] := !granted[PARKED + i];
+      end;
+    end;
+    if granted[CPL_HOLDER] | granted[POSTED_HOLDER] then
+      next_xbar.posted_first := !granted[POSTED_HOLDER];
+    end;
+    if granted[HEADS] | granted[PARKED] | granted[CPL_HOLDER] | granted[POSTED_HOLDER] then
       next_xbar.config_first := !pick_config;
-    else
-      next_xbar.config_first := xbar.config_first;
     end;
 
     for e: port_t do
@@ -611,6 +707,9 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
     end;
 
     -- PORT REGIONS
+    for q: requester_t do
+      leaves[q] := granted[q];
+    end;
     for i: port_t do
       next_port[i] := port[i];
       alias np: next_port[i] do
@@ -620,8 +719,12 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
           MakeBeat(np.read, port[i].stream, i, true);
           np.stream_left := 0;
           undefine np.stream;
-        elsif granted[i] then
-          t := asked[i];
+        elsif granted[HEADS + i] | granted[PARKED + i] then
+          if granted[HEADS + i] then
+            t := Held(HEADS + i);
+          else
+            t := Held(PARKED + i);
+          end;
           MakeBeat(np.read, t, i, Beats(t.kind) = 1);
           if Beats(t.kind) > 1 then
             np.stream_left := 1;
@@ -632,28 +735,41 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
         end;
 
         -- grant, park or wait
-        position := 0;
-        if port[i].req_valid then
-          position := (port[i].req + 1) % (NP_ENTRIES + 1);
-          if granted[i] then
-            RemoveCandidate(np, port[i].req);
-          elsif port[i].req = 0 & asked[i].kind = MRD then
-            assert np.hold_count < NP_ENTRIES "non-posted TLP found no free holding entry";
-            np.hold[np.hold_count] := np.ring[0];
-            np.hold_count := np.hold_count + 1;
-            RingPop(np);
-          end;
+        parked_now := false;
+        if granted[PARKED + i] then
+          HoldRemove(np, 0);
+        end;
+        if granted[HEADS + i] then
+          RingPop(np);
+        elsif port[i].head_valid & port[i].ring[0].kind = MRD then
+          assert port[i].hold_count < NP_ENTRIES "non-posted TLP found no free holding entry";
+          np.hold[np.hold_count] := np.ring[0];
+          np.hold_count := np.hold_count + 1;
+          RingPop(np);
+          parked_now := true;
+          leaves[HEADS + i] := true;
         end;
 
-        -- The next request is the next candidate in turn after the one just
-        -- presented. A descriptor decoded at this edge asks from the next.
-        np.req_valid := false;
-        undefine np.req;
-        for n: 0..NP_ENTRIES do
-          if !np.req_valid & Present(np, (position + n) % (NP_ENTRIES + 1)) then
-            np.req := (position + n) % (NP_ENTRIES + 1);
-            np.req_valid := true;
-          end;
+        -- request registers
+        -- A descriptor decoded at this edge asks from the next.
+        head_ok := np.ring_count > 0 & !(i = 0 & Blocked());
+        park_ok := np.hold_count > 0;
+        any_grant := granted[HEADS + i] | granted[PARKED + i];
+        switch REQUEST_RULE
+          case 0:
+            np.head_valid := head_ok & !parked_now & !granted[HEADS + i];
+            np.park_valid := park_ok & !granted[PARKED + i];
+          case 1:
+            np.head_valid := head_ok & !parked_now & !any_grant;
+            np.park_valid := park_ok & !any_grant;
+          case 2:
+            if port[i].head_valid then
+              np.park_valid := park_ok;
+              np.head_valid := head_ok & !park_ok;
+            else
+              np.head_valid := head_ok;
+              np.park_valid := park_ok & !head_ok;
+            end;
         end;
 
         -- Slot capture and decode. The write pointer stays ahead until a
@@ -703,6 +819,7 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
       end;
     end;
 
+
     -- GATED REGIONS
     -- A stopped region keeps its state. Any change that it would have made
     -- at this edge is an update lost on a stopped edge.
@@ -727,10 +844,31 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
       end;
     end;
 
-    if granted[CONFIG] then
+
+    -- configuration unit
+    any_grant := granted[CPL_HOLDER] | granted[POSTED_HOLDER];
+    switch REQUEST_RULE
+      case 1:
+        cpl_req := completion.valid & !any_grant & !config_stream.valid;
+        posted_req := posted.valid & !any_grant & !config_stream.valid;
+      else
+        cpl_req := completion.valid & !granted[CPL_HOLDER] & !config_stream.valid;
+        posted_req := posted.valid & !granted[POSTED_HOLDER] & !config_stream.valid;
+    end;
+
+    if config_stream.valid then
+      MakeBeat(config_read, config_stream.tlp, CONFIG, true);
+      config_stream.valid := false;
+      undefine config_stream.tlp;
+    elsif granted[CPL_HOLDER] then
       MakeBeat(config_read, completion.tlp, CONFIG, true);
       completion.valid := false;
       undefine completion.tlp;
+    elsif granted[POSTED_HOLDER] then
+      MakeBeat(config_read, posted.tlp, CONFIG, false);
+      config_stream := posted;
+      posted.valid := false;
+      undefine posted.tlp;
     else
       NoBeat(config_read);
     end;
@@ -765,11 +903,21 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..2 do
         left[i] := left[i] - 1;
       end;
     end;
-    if c != 0 then
+    if c = 1 | c = 2 then
       completion.valid := true;
       completion.tlp.kind := CPL;
       completion.tlp.dest := c - 1;
       completions_left := completions_left - 1;
+    elsif c = 3 then
+      posted.valid := true;
+      posted.tlp.kind := MWR;
+      posted.tlp.dest := 1;
+      messages_left := messages_left - 1;
+    end;
+
+    -- WITHDRAWN REQUESTS
+    for q: requester_t do
+      dropped[q] := asks[q] & !leaves[q] & !Asks(q);
     end;
   endrule;
 end;
@@ -781,14 +929,21 @@ invariant "link keeps NP_ENTRIES unreleased"
 
 invariant "busy flags match the reads"
   forall i: port_t do
-    xbar.input_busy[i] = (port[i].stream_left > 0)
-    & xbar.egress_busy[i] = exists j: port_t do port[j].stream_left > 0 & port[j].stream.dest = i end
+    xbar.input_busy[i] = (port[i].stream_left > 0 | (i = 0 & config_stream.valid))
+    & xbar.egress_busy[i] = ((exists j: port_t do port[j].stream_left > 0 & port[j].stream.dest = i end)
+                             | (config_stream.valid & config_stream.tlp.dest = i))
   end;
 
-function InFlight(e: port_t; k: kind_t): 0..3;
-var n: 0..3;
+function InFlight(e: port_t; k: kind_t): 0..5;
+var n: 0..5;
 begin
   n := 0;
+  if config_read.valid & config_read.last & config_read.dest = e & config_read.kind = k then
+    n := n + 1;
+  end;
+  if config_stream.valid & config_stream.tlp.dest = e & config_stream.tlp.kind = k then
+    n := n + 1;
+  end;
   if xbar.out[e].valid & xbar.out[e].last & xbar.out[e].kind = k then
     n := n + 1;
   end;
@@ -834,6 +989,12 @@ begin
     if completion.valid then
       n := n + 1;
     end;
+    if posted.valid then
+      n := n + 1;
+    end;
+    if config_stream.valid then
+      n := n + 1;
+    end;
   else
     n := port[s].ring_count + port[s].hold_count;
     if unseen[s].valid then
@@ -843,7 +1004,7 @@ begin
       n := n + 1;
     end;
   end;
-  if config_read.valid & config_read.source = s then
+  if config_read.valid & config_read.last & config_read.source = s then
     n := n + 1;
   end;
   for i: port_t do
@@ -863,4 +1024,4 @@ end;
 invariant "every TLP delivered once"
   InBlock(0) + delivered[0] + left[0] = TLPS_PORT0
   & InBlock(1) + delivered[1] + left[1] = TLPS_PORT1
-  & InBlock(CONFIG) + delivered[CONFIG] + completions_left = COMPLETIONS;
+  & InBlock(CONFIG) + delivered[CONFIG] + completions_left + messages_left = COMPLETIONS + MESSAGES;
