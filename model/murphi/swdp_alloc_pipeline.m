@@ -131,7 +131,6 @@ var
   np_stalled: boolean;                            -- partner 1 never frees NP credits
   cpl_stalled: boolean;                           -- partner 0 has no Cpl credit and frees none
   quiet_edges: 0..QUIET_LIMIT;
-  dropped: array [requester_t] of boolean;       -- withdrawn, its TLP still held
 
 -- FUNCTIONS
 
@@ -254,6 +253,22 @@ begin
   undefine p.hold[p.hold_count];
 end;
 
+-- The duplicate enables qualify every grant: the crossbar region and the
+-- source port region must be clocked at this edge.
+function CouldWin(q: requester_t): boolean;
+var t: tlp_t;
+begin
+  if !Holds(q) then
+    return false;
+  end;
+  t := Held(q);
+  return !xbar.input_busy[InputOf(q)]
+    & !xbar.egress_busy[t.dest]
+    & CreditOk(t.dest, xbar.avail[t.dest], t.kind)
+    & en_xbar
+    & (q >= CPL_HOLDER | en_port[InputOf(q)]);
+end;
+
 -- REGION TERMS
 
 function NpInBlock(i: port_t): 0..DESC_ENTRIES + NP_ENTRIES + 1;
@@ -363,8 +378,10 @@ end;
 -- START
 
 -- stall 0: every partner frees its credits, 1: partner 1 holds its NP
--- credits for ever, 2: partner 0 also holds its Cpl credits for ever
-ruleset stall: 0..2 do
+-- credits for ever. Partner 0's Cpl credits matter only to a completion for
+-- port 0, so with partner 1 stalled the choice whether partner 0 also holds
+-- them for ever is made when that completion is made.
+ruleset stall: 0..1 do
   startstate "regions stopped"
     for i: port_t do
       port[i].ring_count := 0;
@@ -413,14 +430,11 @@ ruleset stall: 0..2 do
     left[1] := TLPS_PORT1;
     completions_left := COMPLETIONS;
     messages_left := MESSAGES;
-    for r: requester_t do
-      dropped[r] := false;
-    end;
     for s: source_t do
       delivered[s] := 0;
     end;
-    np_stalled := stall >= 1;
-    cpl_stalled := stall = 2;
+    np_stalled := stall = 1;
+    cpl_stalled := false;
     quiet_edges := 0;
   endstartstate;
 end;
@@ -474,9 +488,10 @@ end;
 -- (0 none, else a kind from ArrivalOf, of which port 0 sends the first two),
 -- one credit return (0 none, 1 or 2 a posted return from partner 0 or 1, 3 or
 -- 4 a non-posted one) and a TLP made by the configuration unit (0 none, 1 or 2
--- a completion for port 0 or 1, 3 a broadcast copy for port 1). Egress 1 is the one that both ingresses and the configuration
--- unit contend for, and its partner may stall reads. Port 1 also reads from
--- port 0.
+-- a completion for port 0 or 1, 3 a broadcast copy for port 1, 4 a completion
+-- for port 0 whose partner has no Cpl credit and never frees one). Egress 1
+-- is the one that both ingresses and the configuration unit contend for, and
+-- its partner may stall reads. Port 1 also reads from port 0.
 
 function ArrivalOf(a: 1..3): tlp_t;
 var t: tlp_t;
@@ -514,12 +529,153 @@ begin
   return false;
 end;
 
-ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..3 do
+-- IDLE TERMS
+-- A term that says whether a requester can still be granted may say yes too
+-- often, never too rarely.
+
+-- A read for the stalled partner once its credit is gone, and a completion
+-- for the stalled partner 0, are never granted.
+function Live(t: tlp_t): boolean;
+begin
+  if t.kind = CPL then
+    return !StalledCpl(t);
+  end;
+  return !(StalledNp(t) & xbar.avail[t.dest].np_hdr = 0);
+end;
+
+function HeadAgain(i: port_t): boolean;
+begin
+  if left[i] > 0 then
+    return true;
+  end;
+  if unseen[i].valid then
+    if Live(unseen[i].tlp) then
+      return true;
+    end;
+  end;
+  return exists k: ring_index_t do k < port[i].ring_count & Live(port[i].ring[k]) end;
+end;
+
+-- Only the oldest parked entry asks, so nothing parks behind a dead one.
+function ParkAgain(i: port_t): boolean;
+begin
+  if port[i].hold_count > 0 then
+    return Live(port[i].hold[0]);
+  end;
+  if left[i] > 0 then
+    return true;
+  end;
+  if unseen[i].valid then
+    if unseen[i].tlp.kind = MRD & Live(unseen[i].tlp) then
+      return true;
+    end;
+  end;
+  return exists k: ring_index_t do
+    k < port[i].ring_count & port[i].ring[k].kind = MRD & Live(port[i].ring[k])
+  end;
+end;
+
+function CplAgain(): boolean;
+begin
+  if completions_left > 0 then
+    return true;
+  end;
+  if completion.valid then
+    return Live(completion.tlp);
+  end;
+  return false;
+end;
+
+function PostedAgain(): boolean;
+begin
+  return messages_left > 0 | posted.valid;
+end;
+
+-- A region that is empty, with nothing arriving at its next edge, ends that
+-- edge unchanged whether it is clocked or not.
+function PortIdle(p: port_t): boolean;
+begin
+  return !unseen[p].valid
+    & port[p].ring_count = 0
+    & port[p].hold_count = 0
+    & !port[p].head_valid
+    & !port[p].park_valid
+    & port[p].stream_left = 0
+    & !port[p].read.valid
+    & !port[p].transmit.valid
+    & !xbar.out[p].valid;
+end;
+
+function XbarIdle(): boolean;
+begin
+  return !completion.valid
+    & !posted.valid
+    & !config_stream.valid
+    & !config_read.valid
+    & forall i: port_t do
+        port[i].ring_count = 0
+        & port[i].hold_count = 0
+        & port[i].stream_left = 0
+        & !port[i].read.valid
+        & !xbar.out[i].valid
+        & !stage2[i].valid
+      end;
+end;
+
+-- input i can still be granted egress e
+function InputWants(i: port_t; e: port_t): boolean;
+var t: tlp_t;
+begin
+  if left[i] > 0 then
+    for a: 1..3 do
+      t := ArrivalOf(a);
+      if (i = 1 | a < 3) & t.dest = e then
+        return true;
+      end;
+    end;
+  end;
+  if unseen[i].valid then
+    if unseen[i].tlp.dest = e & Live(unseen[i].tlp) then
+      return true;
+    end;
+  end;
+  if exists k: ring_index_t do
+       k < port[i].ring_count & port[i].ring[k].dest = e & Live(port[i].ring[k])
+     end then
+    return true;
+  end;
+  if ParkAgain(i) then
+    if exists j: hold_index_t do
+         j < port[i].hold_count & port[i].hold[j].dest = e & Live(port[i].hold[j])
+       end then
+      return true;
+    end;
+  end;
+  if i = 0 then
+    if completions_left > 0 | (messages_left > 0 & e = 1) then
+      return true;
+    end;
+    if completion.valid then
+      if completion.tlp.dest = e & Live(completion.tlp) then
+        return true;
+      end;
+    end;
+    if posted.valid then
+      if posted.tlp.dest = e then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..4 do
   rule "clock edge"
     (a0 != 0 -> CanArrive(0, ArrivalOf(a0)))
     & (a1 != 0 -> CanArrive(1, ArrivalOf(a1)))
     & (r != 0 -> CanFree(r))
-    & ((c = 1 | c = 2) -> completions_left > 0 & !completion.valid)
+    & ((c = 1 | c = 2 | c = 4) -> completions_left > 0 & !completion.valid)
+    & (c = 4 -> np_stalled)
     & (c = 3 -> messages_left > 0 & !posted.valid & !config_stream.valid)
   ==>
   var
@@ -527,7 +683,6 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..3 do
     next_xbar: xbar_region_t;
     asks: array [requester_t] of boolean;
     can_win: array [requester_t] of boolean;     -- it asks and some egress would grant it
-    could_win: array [requester_t] of boolean;   -- the same, had it asked
     chosen: array [requester_t] of boolean;      -- the input's choice
     granted: array [requester_t] of boolean;
     pick_parked: array [port_t] of boolean;
@@ -535,6 +690,7 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..3 do
     pick_config: boolean;
     found: boolean;
     input: port_t;
+    start: port_t;
     arrival: array [port_t] of 0..3;
     freed: array [port_t] of 0..2;
     new_port_en: array [port_t] of boolean;
@@ -573,43 +729,21 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..3 do
     new_xbar_en := XbarBusy() | XbarWake();
 
     -- REQUESTS
-    -- The duplicate enables qualify every grant: the crossbar region and the
-    -- source port region must be clocked at this edge.
     for q: requester_t do
-      could_win[q] := false;
-      if Holds(q) then
-        input := InputOf(q);
-        t := Held(q);
-        could_win[q] := !xbar.input_busy[input]
-                        & !xbar.egress_busy[t.dest]
-                        & CreditOk(t.dest, xbar.avail[t.dest], t.kind)
-                        & en_xbar
-                        & (q >= CPL_HOLDER | en_port[input]);
-      end;
       asks[q] := Asks(q);
-      can_win[q] := could_win[q] & asks[q];
+      can_win[q] := asks[q] & CouldWin(q);
       granted[q] := false;
-    end;
-
-    -- A request that has asked for its present TLP stays in view while it can
-    -- be granted. The configuration unit's requests are reloaded in the cycle
-    -- after its second beat, which is the one exception.
-    for q: requester_t do
-      if dropped[q] & could_win[q] then
-        assert q >= CPL_HOLDER & config_read.valid & config_read.last & config_read.kind = MWR
-               "request hidden while it could be granted";
-      end;
     end;
 
     -- INPUT CHOICE
     -- Each input chooses among the requests that can be granted now, and each
     -- turn passes on grants alone.
     for i: port_t do
-      pick_parked[i] := can_win[PARKED + i] & (xbar.parked_first[i] | !can_win[HEADS + i]);
+      pick_parked[i] := can_win[PARKED + i] & (!can_win[HEADS + i] | xbar.parked_first[i]);
     end;
-    pick_posted := can_win[POSTED_HOLDER] & (xbar.posted_first | !can_win[CPL_HOLDER]);
+    pick_posted := can_win[POSTED_HOLDER] & (!can_win[CPL_HOLDER] | xbar.posted_first);
     pick_config := (can_win[CPL_HOLDER] | can_win[POSTED_HOLDER])
-                   & (xbar.config_first | !(can_win[HEADS] | can_win[PARKED]));
+                   & (!(can_win[HEADS] | can_win[PARKED]) | xbar.config_first);
     for i: port_t do
       chosen[HEADS + i] := !pick_parked[i] & !(i = 0 & pick_config);
       chosen[PARKED + i] := pick_parked[i] & !(i = 0 & pick_config);
@@ -621,8 +755,12 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..3 do
     next_xbar := xbar;
     for e: port_t do
       found := false;
+      start := 0;
+      if !isundefined(xbar.first[e]) then
+        start := xbar.first[e];
+      end;
       for n: port_t do
-        input := (xbar.first[e] + n) % PORTS;
+        input := (start + n) % PORTS;
         for q: requester_t do
           if !found & InputOf(q) = input & chosen[q] & can_win[q] then
             t := Held(q);
@@ -903,11 +1041,15 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..3 do
         left[i] := left[i] - 1;
       end;
     end;
-    if c = 1 | c = 2 then
+    if c = 1 | c = 2 | c = 4 then
       completion.valid := true;
       completion.tlp.kind := CPL;
-      completion.tlp.dest := c - 1;
+      completion.tlp.dest := 0;
+      if c = 2 then
+        completion.tlp.dest := 1;
+      end;
       completions_left := completions_left - 1;
+      cpl_stalled := c = 4;
     elsif c = 3 then
       posted.valid := true;
       posted.tlp.kind := MWR;
@@ -916,8 +1058,46 @@ ruleset a0: 0..2; a1: 0..3; r: 0..4; c: 0..3 do
     end;
 
     -- WITHDRAWN REQUESTS
+    -- A request that has asked for its present TLP stays in view while it can
+    -- be granted. The configuration unit's requests are reloaded in the cycle
+    -- after its second beat, which is the one exception. The test is made on
+    -- the new state, so no withdrawn flag needs to be kept.
     for q: requester_t do
-      dropped[q] := asks[q] & !leaves[q] & !Asks(q);
+      if asks[q] & !leaves[q] & !Asks(q) & CouldWin(q) then
+        assert q >= CPL_HOLDER & config_read.valid & config_read.last & config_read.kind = MWR
+               "request hidden while it could be granted";
+      end;
+    end;
+
+    -- IDLE STATE
+    -- A turn or round-robin pointer that can no longer decide between two
+    -- requests is undefined, so that states which differ only there merge.
+    -- Reading one of them afterwards is an error in the checker. The enable
+    -- of an idle region is cleared for the same reason, because the next
+    -- edge leaves the region as it is either way.
+    for i: port_t do
+      if PortIdle(i) then
+        en_port[i] := false;
+      end;
+    end;
+    if XbarIdle() then
+      en_xbar := false;
+    end;
+    for i: port_t do
+      if !(HeadAgain(i) & ParkAgain(i)) then
+        undefine xbar.parked_first[i];
+      end;
+    end;
+    if !(CplAgain() & PostedAgain()) then
+      undefine xbar.posted_first;
+    end;
+    if !((HeadAgain(0) | ParkAgain(0)) & (CplAgain() | PostedAgain())) then
+      undefine xbar.config_first;
+    end;
+    for e: port_t do
+      if !(InputWants(0, e) & InputWants(1, e)) then
+        undefine xbar.first[e];
+      end;
     end;
   endrule;
 end;
