@@ -457,3 +457,25 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - 93,347 (synthesis)
      -
      - requester_choice.rst
+   * - F13
+     - 3d9f530, synthesis to views in one make command (12 threads); development sign-off in its clone (8 jobs)
+     - GDS, views, sign-off run without ``--record``: 28 passed, ``mutants`` (that clone's bench) and ``record`` failed
+     - 4.82 (func SS)
+     - 0.0
+     - 2.93 (func and shift FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 92,925 (synthesis)
+     - 13,883
+     - requester_choice.rst
+   * - X6
+     - capture ECO on F13's final database, in F13's clone (4 threads); development sign-off (6 jobs)
+     - capture ECO (no change), finish, GDS, views, capture sign-off run without ``--record``: 29 passed, ``mutants`` and ``record`` failed
+     - 4.82 (func SS); capture +793
+     - 0.0
+     - 2.93 (ECO's view)
+     - 0
+     - DRC and LVS pass
+     - 92,925 (synthesis)
+     - 13,883
+     - requester_choice.rst

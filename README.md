@@ -4,18 +4,17 @@ Gwadar-SWDP is the cut-through datapath of a 16-lane, four-port PCIe Gen5 switch
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run F11, release 1.0's database on the RTL before commit aeaa7ba, with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin down M7 to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map of run F9 (F11 shares its placement) are doc/images/placement.png and density.png.
+The picture is the routed layout of run F13, release 1.0's final database on the present RTL, with the M8 and M9 supply mesh hidden: the eight SRAMs stand in two columns of pairs beside the 14 x 14 um keep-out, receive streams enter on the west edge and transmit streams leave on the east edge. doc/images/clock_tree.png shows its clock nets alone: the trunk from the north pin down M7 to the five gates at the hub, the scan clock repeaters along the north and west edges, and the trees. The placement picture and density map in doc/images/placement.png and density.png are still those of run F9, on the RTL before commit aeaa7ba.
 
 ## Status
 
-Releases 1.0 and 1.1 are not signed off on the present RTL. Commit aeaa7ba changed the RTL (the RTL freeze table below): each ingress now presents its ring head and its oldest parked entry side by side, the configuration unit its completion and posted holders, and the allocator chooses among the requests that can be granted, with turns that pass on grants alone. The bench's two new runs for this rule fail on the RTL before it and pass on it (doc/verification.rst). Every stage from synthesis on therefore has to be built again, and both releases signed off by one clean `make signoff` of one commit, which now runs release 1.1's capture ECO and sign-off after release 1.0's. That run has not been made.
+Releases 1.0 and 1.1 have a new layout on the present RTL, whose views this commit holds, and are not yet signed off: the requirements ask for one clean `make signoff` of one commit, and that run of this commit has not ended.
 
-The new layout is under way (runs/requester_choice.rst):
+- Run F13 is `make handoff FLOW_THREADS=12 HANDOFF_RUN=F13` in a clean clone of 3d9f530, one make command from synthesis to the views of release 1.0. Run X6 is release 1.1's capture ECO on its final database, `make handoff-capture FLOW_THREADS=4 HANDOFF_RUN=X6` in the same clone. The RTL and flow files of that commit are those of this one. The views in `handoff/` and `handoff/capture/` are F13's and X6's (runs/requester_choice.rst).
+- The RTL changes behind the new layout are in the RTL freeze table below: requests that the allocator chooses among the requests that can be granted (aeaa7ba), requests that drop only after their own grant (6876d6d), and grant-late selects with a one-hot request class for the grant paths' timing (30026e3).
+- A sign-off run on F13's and X6's databases in their clone (`signoff run` without `--record`, tb of 3d9f530) passed 28 checks of release 1.0 and 29 of release 1.1. Both failed only `mutants`, because that clone's bench lacks the run `cut_through_after_parking` of c678f63 (25 of 30 caught; 26 with this commit's bench, see below), and `record`, because runs/signoff.csv still holds F11's figures. The table gives its figures as "F13 (development sign-off)". Those runs are not the sign-off of the requirements.
 
-- Run F12, `make handoff FLOW_THREADS=12` in a clean clone of aeaa7ba, restarted at the clock stage from e557e90, synthesized 93,347 cells and 14,882 flops and placed them at 52.5% of the same outline. The clock stage now puts the clock buffers above the leaves on core M5 strap pairs, each on a rail pair of its own (107 of 110), the remedy that F11 applied by name for F9's IR hot spot.
-- Its timing is worse than F9's: setup -31.5 ps after the clock stage's repair (F9: -0.2 ps) and -25.4 ps after global route's (F9: -4.4 ps), on paths from port 0's request through the allocator's choice and round robin to port 1's ring pointers. The ECO stage read -21.57 ps on the detailed route, and its second round's repair stopped on `RSZ-0074` (no tree from the global routes for one net) at -18.6 ps. No final database, view or sign-off run of F12 exists.
-
-Release 1.0's committed views in `handoff/` and release 1.1's in `handoff/capture/` are still those of runs F11 and X5 (commit f760869), which were signed off (`SIGNOFF PASS gwadar_swdp: 29 passed`, `SIGNOFF PASS gwadar_swdp_capture: 30 passed`) on the RTL of 6333f55, before the change of aeaa7ba. F11 was not one make command on one commit either: its stages up to the detailed route were F9's, at 79edf6b, and its ECO stage ran at 43e9c3b with a list of named cells of that layout (`flow/eco_moves.txt`), which the ECO stage no longer reads unless `ECO_MOVES` names it. The table below gives F11's and X5's figures, except where a row names a run on the present RTL; they describe a layout of the superseded RTL.
+The releases signed off before were 1.0 (run F11, with release 1.1 as run X5, at commit f760869) on the RTL of 6333f55, and before the mends 1.0 (run F6, repeated by F7) and 1.1 (run X2) at commit 49f5c74. Their layouts are superseded.
 
 Release 2.0, a low-power revision with local clock gates inserted at synthesis below the regional gates, is deferred and not signed off. Its database (run L5, and the later runs L6 and L7 of its ECO stage) predates the RTL mends and the keep-out's move. Its flow shares the RTL, the floorplan and the ECO stage, and CI still builds it through global placement.
 
@@ -23,22 +22,22 @@ The releases signed off before the mends were 1.0 (run F6, repeated by F7) and 1
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| full rate, `bench_rate_permille` at least 1000 | 1000 | `signoff run --only lock,design,bench` on the present RTL with the new runs (401f3dd) |
+| full rate, `bench_rate_permille` at least 1000 | 1000 | `signoff run --only lock,design,bench,mutants,coverage` on the present RTL and bench (c678f63) |
 | cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | same |
-| mutants caught, at least 26 of 30 and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only lock,design,bench,mutants,coverage` on the present RTL and bench (e6bef5b) |
+| mutants caught, at least 26 of 30 and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only lock,design,bench,mutants,coverage` on the present RTL and bench (c678f63) |
 | line and branch coverage at least 90% | 100%, 100% (one exclusion) | same run |
-| setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +5.15 ps (`func` SS), hold +1.10 ps (`shift` FF); 36 of 36 items | sign-off slack check, F11 |
-| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | pass, 54 of 54 items; the capture ECO read setup +763 ps (the reset bound) and hold +1.10 ps, and repaired nothing | capture sign-off slack check, X5 (f760869) |
-| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass, 0 changes against F11's final database; 0 cells added, 0 resized | capture sign-off frozen check, X5 |
-| slew and capacitance limits, a buffer at every port | pass, 13 of 13 items (F10: 320.3 ps at FF on two pins, at most 320) | sign-off electrical check, F11 |
-| clock slew at most 60 ps at TT on the register clock pins | 37.9 ps | sign-off clocks check, F11 |
-| port registers near their clock's mean (the command's rule) | pass; at most 26.5 ps from the mean in `clk_core` | sign-off clocks check, F11 |
-| routing on M1 to M7, no router marker, DRC, LVS | nothing above M7, 0 router markers, 0 DRC markers in the 63 windows drawn, LVS clean | sign-off routing, drc and lvs checks, F11 |
-| static IR drop at most 2% per rail, 3 mW per SRAM | 1.26% VDD, 1.38% VSS at 114.3 mW (F9: 2.37% on VSS) | sign-off ir check, F11 |
-| netlist equal to the RTL | pass (6 of 46,879 points on random cycles) | sign-off rtl check, F11 |
-| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 135.9 to 136.0 ps at SS, within 0.2 ps | F11, trunk report (handoff/gwadar_swdp_trunk.txt) |
-| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 279.4 to 326.6 / 47.2 ps, receive clocks at most 179.2 / 25.9 ps at SS; at FF 216.8 / 45.9 ps | same report |
-| the same for `scan_clk` in `shift` | 290.2 to 338.2 / 48.0 ps at SS, 168.1 to 222.1 / 54.0 ps at FF | same report |
+| setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +4.82 ps (`func` SS), hold +2.93 ps (`func` and `shift` FF); 36 of 36 items | slack check, F13 (development sign-off) |
+| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | pass; the capture ECO read setup +793 ps (the reset bound) and hold +2.93 ps, and repaired nothing | capture slack check, X6 (development sign-off) |
+| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass, 0 changes against F13's final database; 0 cells added, 0 resized | capture frozen check, X6 (development sign-off) |
+| slew and capacitance limits, a buffer at every port | pass, 13 of 13 items; worst slew 300.2 ps at FF (at most 320) | electrical check, F13 (development sign-off) |
+| clock slew at most 60 ps at TT on the register clock pins | 46.3 ps | clocks check, F13 (development sign-off) |
+| port registers near their clock's mean (the command's rule) | pass; at most 39.6 ps from the mean in `clk_core` at SS (at most 50) | clocks check, F13 (development sign-off) |
+| routing on M1 to M7, no router marker, DRC, LVS | nothing above M7, 0 opens, shorts or rule violations, DRC and LVS pass | routing, drc and lvs checks, F13 (development sign-off) |
+| static IR drop at most 2% per rail, 3 mW per SRAM | 1.34% VDD, 1.38% VSS at 113.8 mW | ir check, F13 (development sign-off) |
+| netlist equal to the RTL | pass, every register, output and macro input proved (15,033 registers) | rtl check, F13 (development sign-off) |
+| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 130.2 to 130.4 ps at SS, within 0.2 ps | F13, trunk report (handoff/gwadar_swdp_trunk.txt) |
+| insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 269.4 to 338.5 / 69.1 ps, receive clocks at most 174.7 / 22.1 ps at SS; `clk_core` 165.9 to 226.4 / 60.5 ps at FF | same report |
+| the same for `scan_clk` in `shift` | 280.7 to 349.7 / 69.1 ps at SS, 171.0 to 231.5 / 60.5 ps at FF | same report |
 | at least 80% of `clk_core` flops behind a regional gate | 89.5% (10,637 of 11,891) | F11, `make gated-share` |
 | SLVT at most 35% of cells | 8.7% of 101,456 cells | F11, `make cell-mix` |
 | scan shift through every chain, no control output unknown after reset | pass (14,959 flops, 8 chains), pass (24 of 24 outputs known) | F11, final netlist |
@@ -46,8 +45,8 @@ The releases signed off before the mends were 1.0 (run F6, repeated by F7) and 1
 | the keep-out centred 40% of the block's width from its west edge and 35% of its height from its south edge | x 74.346 to 88.346 um, y 43.841 to 57.841 um, centre (81.346, 50.841) um of the 203.364 x 145.260 um outline | floorplan check, F9 (8cdcd08 on) |
 | the keep-out free of cells and of M1 to M5, and open in the abstract there | pass: no shape on the device layers, M1 to M5 or V0 to V4 inside it; the abstract's hole equals the placement blockage | `make keepout-check`, F11 |
 | outline 1.4:1 at 52% starting utilization, die at most 29,600 um2 | 201.204 x 143.100 um core, die 203.364 x 145.260 um (29,541 um2, 1.400:1); 52.4% at floorplan, since 52% would give 29,761 um2 | F9 |
-| about 92,000 synthesized cells (the specification's 46,000 corrected at the first synthesis) | 92,821 synthesized; 101,456 after routing | F9, F11 |
-| protocol models finish without error in five minutes | 119 s and 121 s, no error | model/murphi/README.rst (f569185) |
+| about 92,000 synthesized cells (the specification's 46,000 corrected at the first synthesis) | 92,925 synthesized (the size check counts 92,917) | F13 |
+| protocol models finish without error in five minutes | 113 s and 197 s, no error (4 threads, shared machine) | `make model MODEL_THREADS=4`, model/murphi/README.rst (fd921db) |
 
 The cell count is twice the requirements' estimate. The first synthesis showed 15,500 flip-flops. The plan's estimate counted about 5,700 core flip-flops and left out the holding entries and the receive side, and most of the difference is in the 4-beat holding entries, the header slots and the skid buffers that the specification needs (runs/first_synthesis.rst). `DESC_ENTRIES` is therefore 7, the smallest count that keeps full rate at 64-byte payloads. The locked size setting is 92,000 cells.
 
@@ -123,16 +122,17 @@ Changes after the freeze:
 
 ## Open items
 
-tb/pending holds the open items of the sign-off command, one list for all releases; only release 2.0's row is there, because no sign-off run of the layout checks exists on the present RTL (Status). Still open:
+tb/pending holds the open items of the sign-off command, one list for all releases. Only release 2.0's row is there: the development sign-off runs of F13 and X6 failed nothing but `mutants` and `record`, for the reasons given under Status, and this commit's bench and a run with `--record` answer both. Still open:
 
-- Releases 1.0 and 1.1 on the present RTL: no layout has reached a final database, and no clean `make signoff` of one commit has been made (Status).
-- Setup on the allocator's grant paths: F12 read -25.4 ps after global route's repair and -21.57 ps on its detailed route, from port 0's request class through the credit check, the choice among each input's requests and the round robin, to port 1's ring pointers (`done_pointer_q`, `head_q`, `release_gray_q`) and port 3's `count_q`. Port 0's clock reached the launching register 73 ps after port 1's reached the capturing one.
-- The ECO stage's second round in F12 stopped on `RSZ-0074` in `repair_timing` (no tree from the global routes for pin `_103498_/Y`, net `_047621_`). The cause was not looked into.
-- The mutants check passes with no margin over all modules (26 of 30, 26 needed). Four survivors cannot show at the ports (doc/verification.rst, Mutants), and so cannot the completion-class credit check at port 3's own egress and the data credit bit of TLPs of 64 credits or more, which are dropped as malformed before they ask.
-- The protocol models in `model/murphi` still hold the alternation of ring head and parked entry, and of the configuration unit's two holders, that aeaa7ba replaced. They were not updated or run on the new rule.
+- Releases 1.0 and 1.1 on the present RTL are not signed off until one clean `make signoff` of one commit passes (Status).
+- The rows of the own checks (gated share, cell mix, scan shift and reset runs, timing models, keep-out) still give F11's figures. `make signoff` runs them on the new layout, and no run of them on F13 has been read yet.
+- Setup on the grant paths closes with little margin: F13's global route read -1.9 ps after its repair, and its ECO stage needed three rounds from -16.37 ps to +4.82 ps, because each round's routed wires took up to 13 ps of its repair back. The worst path at sign-off runs from the allocator's credit flags through the choice and the round robin to port 3's `release_gray_q`.
+- The regional gates reach 130.2 ps at SS against the 130 ps floor, and `scan_clk` 349.7 ps against the 350 ps limit of insertion in `shift` (F13's trunk report). Both pass with under 1 ps to spare.
+- `RSZ-0074` stopped F12's ECO stage in its second round. The stage now keeps a round's changes and warns when `repair_timing` stops (FLW-0908); F13 did not meet the error, and its cause was not looked into.
+- The mutants check passes with no margin over all modules (26 of 30, 26 needed). The four survivors change nothing that the interface note specifies (doc/verification.rst, Mutants).
 
-- Hold closed at +1.10 ps (`shift` FF) in F11, against +5.23 ps in F6. The ECO stage repairs hold only below 0 and takes a repaired path 5 ps past it, so a path that the earlier stages left just above 0 stays there.
-- `flow/eco_moves.txt` names cells of F9's layout, chosen from F9's and F10's sign-off reports, and serves only run F11 at commit 43e9c3b (`ECO_MOVES=flow/eco_moves.txt`); the build and CI do not read it. Its two clock buffer moves are now a rule of the clock stage (`flow/clock_straps.tcl`), judged on no sign-off run yet, and its resize is replaced by a 10% slew margin in global route's `repair_design`, also unjudged. The grid leaves each SRAM pair's register channel one M5 strap pair.
+- Hold closed at +2.93 ps (`func` and `shift` FF) in F13. The ECO stage repairs hold only below 0 and takes a repaired path 5 ps past it, so a path that the earlier stages left just above 0 stays there.
+- `flow/eco_moves.txt` names cells of F9's layout, chosen from F9's and F10's sign-off reports, and serves only run F11 at commit 43e9c3b (`ECO_MOVES=flow/eco_moves.txt`); the build and CI do not read it. Its two clock buffer moves are now a rule of the clock stage (`flow/clock_straps.tcl`), and its resize is replaced by a 10% slew margin in global route's `repair_design`. F13, which has both, drops 1.38% at most on its rails and has no slew miss. The grid leaves each SRAM pair's register channel one M5 strap pair.
 - Each input's choice needs the credit checks of all its requests, so the credit check, the choice and the egress's round robin lie in series in the grant cycle, and input 0 adds a second choice between ingress 0 and the configuration unit. These are the block's longest paths.
 - Each input chooses among its requests that could win some egress, before the egresses' round robins. When the chosen request loses its round robin to another port, the input sends nothing in that cycle, although another of its requests might have been granted at another egress. This costs one cycle and was found by reading the RTL; no test measures it.
 - A read longer than 1 DW with First DW BE 0000, which PCIe does not allow and the interface note does not define, gets a Byte Count computed with all four first bytes disabled. The tests avoid it.
