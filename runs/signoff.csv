@@ -1,20 +1,20 @@
 name,figure,value
 gwadar_swdp,bench_latency_cycles,11
 gwadar_swdp,bench_rate_permille,1000
-gwadar_swdp,cell_area_um2,13926.3
+gwadar_swdp,cell_area_um2,13882.9
 gwadar_swdp,core_area_um2,28792.3
 gwadar_swdp,die_area_um2,29540.7
 gwadar_swdp,die_aspect,1.4
-gwadar_swdp,excepted_endpoints,1324
+gwadar_swdp,excepted_endpoints,1100
 gwadar_swdp,exceptions,16
-gwadar_swdp,hold_slack_ns,0.0011
+gwadar_swdp,hold_slack_ns,0.002934
 gwadar_swdp,max_delays_ns,1.8
 gwadar_swdp,period_ns,1
-gwadar_swdp,power_mw,114.342
-gwadar_swdp,setup_slack_ns,0.005148
-gwadar_swdp,synth_cells,92813
-gwadar_swdp,timed_endpoints,62214
-gwadar_swdp,wire_length_um,573355
+gwadar_swdp,power_mw,113.801
+gwadar_swdp,setup_slack_ns,0.004818
+gwadar_swdp,synth_cells,92917
+gwadar_swdp,timed_endpoints,61938
+gwadar_swdp,wire_length_um,585230
 gwadar_swdp_capture,bench_latency_cycles,11
 gwadar_swdp_capture,bench_rate_permille,1000
 gwadar_swdp_capture,cell_area_um2,13926.3

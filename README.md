@@ -8,7 +8,7 @@ The picture is the routed layout of run F13, release 1.0's final database on the
 
 ## Status
 
-Releases 1.0 and 1.1 have a new layout on the present RTL, whose views this commit holds, and are not yet signed off: the requirements ask for one clean `make signoff` of one commit, and that run of this commit has not ended.
+Release 1.0 is signed off on the present RTL by run F14, one clean `make signoff FLOW_THREADS=12 JOBS=8 SIGNOFF_ARGS=--record` of commit 22c4f63, which rebuilt every stage from synthesis and gave `SIGNOFF PASS gwadar_swdp: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with every own check passing and views equal to the committed ones (`rebuilt`, 8 of 8). Release 1.1's capture sign-off, the last step of the same command, had not ended when this was written.
 
 - Run F13 is `make handoff FLOW_THREADS=12 HANDOFF_RUN=F13` in a clean clone of 3d9f530, one make command from synthesis to the views of release 1.0. Run X6 is release 1.1's capture ECO on its final database, `make handoff-capture FLOW_THREADS=4 HANDOFF_RUN=X6` in the same clone. The RTL and flow files of that commit are those of this one. The views in `handoff/` and `handoff/capture/` are F13's and X6's (runs/requester_choice.rst).
 - The RTL changes behind the new layout are in the RTL freeze table below: requests that the allocator chooses among the requests that can be granted (aeaa7ba), requests that drop only after their own grant (6876d6d), and grant-late selects with a one-hot request class for the grant paths' timing (30026e3).
@@ -26,26 +26,26 @@ The releases signed off before the mends were 1.0 (run F6, repeated by F7) and 1
 | cut-through latency, `bench_max_latency_cycles` at most 12 | 11 | same |
 | mutants caught, at least 26 of 30 and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only lock,design,bench,mutants,coverage` on the present RTL and bench (c678f63) |
 | line and branch coverage at least 90% | 100%, 100% (one exclusion) | same run |
-| setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +4.82 ps (`func` SS), hold +2.93 ps (`func` and `shift` FF); 36 of 36 items | slack check, F13 (development sign-off) |
-| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | pass; the capture ECO read setup +793 ps (the reset bound) and hold +2.93 ps, and repaired nothing | capture slack check, X6 (development sign-off) |
-| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass, 0 changes against F13's final database; 0 cells added, 0 resized | capture frozen check, X6 (development sign-off) |
-| slew and capacitance limits, a buffer at every port | pass, 13 of 13 items; worst slew 300.2 ps at FF (at most 320) | electrical check, F13 (development sign-off) |
-| clock slew at most 60 ps at TT on the register clock pins | 46.3 ps | clocks check, F13 (development sign-off) |
-| port registers near their clock's mean (the command's rule) | pass; at most 39.6 ps from the mean in `clk_core` at SS (at most 50) | clocks check, F13 (development sign-off) |
-| routing on M1 to M7, no router marker, DRC, LVS | nothing above M7, 0 opens, shorts or rule violations, DRC and LVS pass | routing, drc and lvs checks, F13 (development sign-off) |
-| static IR drop at most 2% per rail, 3 mW per SRAM | 1.34% VDD, 1.38% VSS at 113.8 mW | ir check, F13 (development sign-off) |
-| netlist equal to the RTL | pass, every register, output and macro input proved (15,033 registers) | rtl check, F13 (development sign-off) |
-| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 130.2 to 130.4 ps at SS, within 0.2 ps | F13, trunk report (handoff/gwadar_swdp_trunk.txt) |
+| setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +4.82 ps (`func` SS), hold +2.93 ps (`func` and `shift` FF); 36 of 36 items | slack check, F14 (`make signoff` of 22c4f63) |
+| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | pass; the capture ECO read setup +793 ps (the reset bound) and hold +2.93 ps, and repaired nothing | capture slack check, X6 (development sign-off); CAPTURE_RESULT |
+| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass, 0 changes against F13's final database; 0 cells added, 0 resized | capture frozen check, X6 (development sign-off); CAPTURE_RESULT |
+| slew and capacitance limits, a buffer at every port | pass, 13 of 13 items; worst slew 300.2 ps at FF (at most 320) | electrical check, F14 (`make signoff` of 22c4f63) |
+| clock slew at most 60 ps at TT on the register clock pins | 46.3 ps | clocks check, F14 (`make signoff` of 22c4f63) |
+| port registers near their clock's mean (the command's rule) | pass; at most 39.6 ps from the mean in `clk_core` at SS (at most 50) | clocks check, F14 (`make signoff` of 22c4f63) |
+| routing on M1 to M7, no router marker, DRC, LVS | nothing above M7, 0 opens, shorts or rule violations, DRC and LVS pass | routing, drc and lvs checks, F14 (`make signoff` of 22c4f63) |
+| static IR drop at most 2% per rail, 3 mW per SRAM | 1.34% VDD, 1.38% VSS at 113.8 mW | ir check, F14 (`make signoff` of 22c4f63) |
+| netlist equal to the RTL | pass, every register, output and macro input proved (15,033 registers) | rtl check, F14 (`make signoff` of 22c4f63) |
+| gate clock pins 130 to 160 ps from the `clk_core` pin, within 20 ps | 130.2 to 130.4 ps at SS, within 0.2 ps | F13 and F14, trunk report (handoff/gwadar_swdp_trunk.txt) |
 | insertion at most 350 ps, skew at most 80 ps, SRAM pins included, every domain | `clk_core` 269.4 to 338.5 / 69.1 ps, receive clocks at most 174.7 / 22.1 ps at SS; `clk_core` 165.9 to 226.4 / 60.5 ps at FF | same report |
 | the same for `scan_clk` in `shift` | 280.7 to 349.7 / 69.1 ps at SS, 171.0 to 231.5 / 60.5 ps at FF | same report |
-| at least 80% of `clk_core` flops behind a regional gate | 89.5% (10,637 of 11,891) | F11, `make gated-share` |
-| SLVT at most 35% of cells | 8.7% of 101,456 cells | F11, `make cell-mix` |
-| scan shift through every chain, no control output unknown after reset | pass (14,959 flops, 8 chains), pass (24 of 24 outputs known) | F11, final netlist |
-| timing models within 2 ps of flat timing (own check) | pass, 0 of 96 group figures over | F11, `make model-check` |
+| at least 80% of `clk_core` flops behind a regional gate | 90.4% (10,693 of 11,822) | F14 (`make signoff` of 22c4f63), `make gated-share` |
+| SLVT at most 35% of cells | 8.7% of 100,652 cells | F14 (`make signoff` of 22c4f63), `make cell-mix` |
+| scan shift through every chain, no control output unknown after reset | pass (14,890 flops, 8 chains), pass (24 of 24 outputs known) | F14 (`make signoff` of 22c4f63), final netlist |
+| timing models within 2 ps of flat timing (own check) | pass, 0 of 96 group figures over | F14 (`make signoff` of 22c4f63), `make model-check` |
 | the keep-out centred 40% of the block's width from its west edge and 35% of its height from its south edge | x 74.346 to 88.346 um, y 43.841 to 57.841 um, centre (81.346, 50.841) um of the 203.364 x 145.260 um outline | floorplan check, F9 (8cdcd08 on) |
-| the keep-out free of cells and of M1 to M5, and open in the abstract there | pass: no shape on the device layers, M1 to M5 or V0 to V4 inside it; the abstract's hole equals the placement blockage | `make keepout-check`, F11 |
+| the keep-out free of cells and of M1 to M5, and open in the abstract there | pass: no shape on the device layers, M1 to M5 or V0 to V4 inside it; the abstract's hole equals the placement blockage | `make keepout-check`, F14 (`make signoff` of 22c4f63) |
 | outline 1.4:1 at 52% starting utilization, die at most 29,600 um2 | 201.204 x 143.100 um core, die 203.364 x 145.260 um (29,541 um2, 1.400:1); 52.4% at floorplan, since 52% would give 29,761 um2 | F9 |
-| about 92,000 synthesized cells (the specification's 46,000 corrected at the first synthesis) | 92,925 synthesized (the size check counts 92,917) | F13 |
+| about 92,000 synthesized cells (the specification's 46,000 corrected at the first synthesis) | 92,925 synthesized (the size check counts 92,917); 100,652 after routing | F13, F14 |
 | protocol models finish without error in five minutes | 113 s and 197 s, no error (4 threads, shared machine) | `make model MODEL_THREADS=4`, model/murphi/README.rst (fd921db) |
 
 The cell count is twice the requirements' estimate. The first synthesis showed 15,500 flip-flops. The plan's estimate counted about 5,700 core flip-flops and left out the holding entries and the receive side, and most of the difference is in the 4-beat holding entries, the header slots and the skid buffers that the specification needs (runs/first_synthesis.rst). `DESC_ENTRIES` is therefore 7, the smallest count that keeps full rate at 64-byte payloads. The locked size setting is 92,000 cells.
