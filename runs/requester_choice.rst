@@ -106,3 +106,15 @@ A sign-off run on F13's database in its clone (``signoff run signoff/gwadar_swdp
     power total | 113.8 mW on the run test=workload, mode func, corner TT
 
 These runs are not the sign-off that the requirements ask for, which is one clean ``make signoff`` of the commit holding the views.
+
+Run F14: the sign-off run
+-------------------------
+
+F14 is ``make signoff FLOW_THREADS=12 JOBS=8 SIGNOFF_ARGS=--record HANDOFF_RUN=F14`` in a fresh clone of 22c4f63, which holds F13's and X6's views, on an empty build folder. It rebuilt every stage from synthesis. The clock stage, global route and every ECO round read the same figures as F13, and the final database has F13's sha256 (``handoff/MANIFEST``). The capture ECO again changed nothing. Both configurations passed, with every own check, and the views it built equal the committed ones::
+
+    SIGNOFF PASS gwadar_swdp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS gwadar_swdp_capture: 30 passed; not applicable: antenna, levels, faults, record
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 1532 s
+
+Its recorded figures are in runs/signoff.csv: setup +4.818 ps and hold +2.934 ps, 113.8 mW on the workload, 585,230 um of wire, 92,917 synthesized cells and 13,883 um2 of cells. The run took 3 h 17 min beside CI's own run on four cores.

@@ -479,3 +479,14 @@ One row per flow run. Timing is at the slow corner (SS) in ``func`` with ideal c
      - 92,925 (synthesis)
      - 13,883
      - requester_choice.rst
+   * - F14
+     - 22c4f63, ``make signoff`` in a fresh clone (12 threads, 8 jobs, ``--record``)
+     - synthesis to GDS, views, capture ECO, both sign-off runs: SIGNOFF PASS; releases 1.0 and 1.1
+     - 4.82 (func SS)
+     - 0.0
+     - 2.93 (func and shift FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 100,652
+     - 13,883
+     - requester_choice.rst

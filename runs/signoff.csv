@@ -17,20 +17,20 @@ gwadar_swdp,timed_endpoints,61938
 gwadar_swdp,wire_length_um,585230
 gwadar_swdp_capture,bench_latency_cycles,11
 gwadar_swdp_capture,bench_rate_permille,1000
-gwadar_swdp_capture,cell_area_um2,13926.3
+gwadar_swdp_capture,cell_area_um2,13882.9
 gwadar_swdp_capture,core_area_um2,28792.3
 gwadar_swdp_capture,die_area_um2,29540.7
 gwadar_swdp_capture,die_aspect,1.4
-gwadar_swdp_capture,excepted_endpoints,1342
+gwadar_swdp_capture,excepted_endpoints,1118
 gwadar_swdp_capture,exceptions,20
-gwadar_swdp_capture,hold_slack_ns,0.0011
+gwadar_swdp_capture,hold_slack_ns,0.002934
 gwadar_swdp_capture,max_delays_ns,1.8
 gwadar_swdp_capture,period_ns,1
-gwadar_swdp_capture,power_mw,114.342
-gwadar_swdp_capture,setup_slack_ns,0.005148
-gwadar_swdp_capture,synth_cells,92813
-gwadar_swdp_capture,timed_endpoints,93321
-gwadar_swdp_capture,wire_length_um,573355
+gwadar_swdp_capture,power_mw,113.801
+gwadar_swdp_capture,setup_slack_ns,0.004818
+gwadar_swdp_capture,synth_cells,92917
+gwadar_swdp_capture,timed_endpoints,92907
+gwadar_swdp_capture,wire_length_um,585230
 gwadar_swdp_lp,bench_latency_cycles,11
 gwadar_swdp_lp,bench_rate_permille,1000
 gwadar_swdp_lp,cell_area_um2,12311.1

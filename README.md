@@ -8,11 +8,11 @@ The picture is the routed layout of run F13, release 1.0's final database on the
 
 ## Status
 
-Release 1.0 is signed off on the present RTL by run F14, one clean `make signoff FLOW_THREADS=12 JOBS=8 SIGNOFF_ARGS=--record` of commit 22c4f63, which rebuilt every stage from synthesis and gave `SIGNOFF PASS gwadar_swdp: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with every own check passing and views equal to the committed ones (`rebuilt`, 8 of 8). Release 1.1's capture sign-off, the last step of the same command, had not ended when this was written.
+Releases 1.0 and 1.1 are signed off on the present RTL by run F14, one clean `make signoff FLOW_THREADS=12 JOBS=8 SIGNOFF_ARGS=--record` of commit 22c4f63 in a fresh clone on an empty build folder. It rebuilt every stage from synthesis, with release 1.1's capture ECO on release 1.0's final database, and gave `SIGNOFF PASS gwadar_swdp: 29 passed; not applicable: frozen, antenna, levels, faults, record` and `SIGNOFF PASS gwadar_swdp_capture: 30 passed; not applicable: antenna, levels, faults, record`. Every own check passed, the views it built equal the committed ones (`rebuilt`), and its final database is F13's (same sha256 in the manifest). runs/signoff.csv holds its recorded figures.
 
 - Run F13 is `make handoff FLOW_THREADS=12 HANDOFF_RUN=F13` in a clean clone of 3d9f530, one make command from synthesis to the views of release 1.0. Run X6 is release 1.1's capture ECO on its final database, `make handoff-capture FLOW_THREADS=4 HANDOFF_RUN=X6` in the same clone. The RTL and flow files of that commit are those of this one. The views in `handoff/` and `handoff/capture/` are F13's and X6's (runs/requester_choice.rst).
 - The RTL changes behind the new layout are in the RTL freeze table below: requests that the allocator chooses among the requests that can be granted (aeaa7ba), requests that drop only after their own grant (6876d6d), and grant-late selects with a one-hot request class for the grant paths' timing (30026e3).
-- A sign-off run on F13's and X6's databases in their clone (`signoff run` without `--record`, tb of 3d9f530) passed 28 checks of release 1.0 and 29 of release 1.1. Both failed only `mutants`, because that clone's bench lacks the run `cut_through_after_parking` of c678f63 (25 of 30 caught; 26 with this commit's bench, see below), and `record`, because runs/signoff.csv still holds F11's figures. The table gives its figures as "F13 (development sign-off)". Those runs are not the sign-off of the requirements.
+- Before F14, a sign-off run without `--record` on F13's and X6's databases in their clone passed 28 and 29 checks, and failed only `mutants`, since the clone's bench at 3d9f530 lacks `cut_through_after_parking`, and `record`, since runs/signoff.csv then held F11's figures.
 
 The releases signed off before were 1.0 (run F11, with release 1.1 as run X5, at commit f760869) on the RTL of 6333f55, and before the mends 1.0 (run F6, repeated by F7) and 1.1 (run X2) at commit 49f5c74. Their layouts are superseded.
 
@@ -27,8 +27,8 @@ The releases signed off before the mends were 1.0 (run F6, repeated by F7) and 1
 | mutants caught, at least 26 of 30 and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff run --only lock,design,bench,mutants,coverage` on the present RTL and bench (c678f63) |
 | line and branch coverage at least 90% | 100%, 100% (one exclusion) | same run |
 | setup and hold in `func` and `shift`, SS, TT and FF, extracted parasitics | setup +4.82 ps (`func` SS), hold +2.93 ps (`func` and `shift` FF); 36 of 36 items | slack check, F14 (`make signoff` of 22c4f63) |
-| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | pass; the capture ECO read setup +793 ps (the reset bound) and hold +2.93 ps, and repaired nothing | capture slack check, X6 (development sign-off); CAPTURE_RESULT |
-| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass, 0 changes against F13's final database; 0 cells added, 0 resized | capture frozen check, X6 (development sign-off); CAPTURE_RESULT |
+| setup and hold in capture (`scan_clk` at 10 ns, 30 and 10 ps uncertainty, the tester's 2.0 ns budgets), SS, TT and FF | pass; the capture ECO read setup +793 ps (the reset bound) and hold +2.93 ps, and repaired nothing | capture slack check, X6 (development sign-off); F14's capture sign-off passed it |
+| the capture ECO keeps 1.0's logic, placement, clock tree, pins, pin order and outline | pass, 0 changes against F13's final database; 0 cells added, 0 resized | capture frozen check, X6 (development sign-off); F14's capture sign-off passed it |
 | slew and capacitance limits, a buffer at every port | pass, 13 of 13 items; worst slew 300.2 ps at FF (at most 320) | electrical check, F14 (`make signoff` of 22c4f63) |
 | clock slew at most 60 ps at TT on the register clock pins | 46.3 ps | clocks check, F14 (`make signoff` of 22c4f63) |
 | port registers near their clock's mean (the command's rule) | pass; at most 39.6 ps from the mean in `clk_core` at SS (at most 50) | clocks check, F14 (`make signoff` of 22c4f63) |
@@ -56,7 +56,7 @@ The SRAM views are typical only, so every figure on a path through an SRAM is an
 
 Flat timing across a hierarchy does not apply: the design is one flat level.
 
-CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of 8368557, on the present RTL, passed in about 16 min (the flow part in 685 s, the function checks in 275 s, with the mutants row then still pending); the function checks of 0b9ac93's bench were run alone and passed.
+CI (`make ci`) stops at global placement, and also reads the capture constraints there (`signoff run --early` with the capture configuration). `.ci/run` in a clean clone of 22c4f63 passed with `CI_CORES=4`, beside run F14 (the flow part in 941 s, the function checks in 552 s).
 
 ## Release 2.0
 
@@ -122,10 +122,8 @@ Changes after the freeze:
 
 ## Open items
 
-tb/pending holds the open items of the sign-off command, one list for all releases. Only release 2.0's row is there: the development sign-off runs of F13 and X6 failed nothing but `mutants` and `record`, for the reasons given under Status, and this commit's bench and a run with `--record` answer both. Still open:
+tb/pending holds the open items of the sign-off command, one list for all releases. Only release 2.0's row is there, since run F14 signed off releases 1.0 and 1.1 (Status). Still open:
 
-- Releases 1.0 and 1.1 on the present RTL are not signed off until one clean `make signoff` of one commit passes (Status).
-- The rows of the own checks (gated share, cell mix, scan shift and reset runs, timing models, keep-out) still give F11's figures. `make signoff` runs them on the new layout, and no run of them on F13 has been read yet.
 - Setup on the grant paths closes with little margin: F13's global route read -1.9 ps after its repair, and its ECO stage needed three rounds from -16.37 ps to +4.82 ps, because each round's routed wires took up to 13 ps of its repair back. The worst path at sign-off runs from the allocator's credit flags through the choice and the round robin to port 3's `release_gray_q`.
 - The regional gates reach 130.2 ps at SS against the 130 ps floor, and `scan_clk` 349.7 ps against the 350 ps limit of insertion in `shift` (F13's trunk report). Both pass with under 1 ps to spare.
 - `RSZ-0074` stopped F12's ECO stage in its second round. The stage now keeps a round's changes and warns when `repair_timing` stops (FLW-0908); F13 did not meet the error, and its cause was not looked into.
